@@ -1,0 +1,163 @@
+==========================
+Gyre-LTX Integration Notes
+==========================
+
+1 Levels and Instances
+======================
+
+Gyre-LTX is delivered as a hardened top level that contains four copies of a
+hardened link partition. The levels are listed below.
+
+===============  ==================================  ==========  ================
+Module           Instances                           Outline     SRAMs per copy
+===============  ==================================  ==========  ================
+``gyre_ltx``     1, the block                        440 x 220   4
+``gyre_link``    ``u_link0`` to ``u_link3`` in the   102 x 125   7
+                 top, link ``k`` in ``u_linkk``
+===============  ==================================  ==========  ================
+
+Outlines are in micrometres and are first estimates until RTL freeze, which
+has not been declared. The chip instantiates ``gyre_ltx`` only.
+
+2 Clocks
+========
+
+The block takes one clock, ``clk``, at 1.02 GHz (980.4 ps) in the first speed
+bin and 1.0625 GHz (941.2 ps) in the second. The AXI4-Lite port runs on
+``axi_clk``, which the block makes from ``clk`` with a clock gate that passes
+every second pulse. ``axi_clk`` is a generated clock of ``clk`` with twice its
+period, synchronous to it.
+
+The chip's clock controller gives the phase of ``axi_clk`` on
+``clk_half_en``, driven high in every second ``clk`` cycle. When
+``clk_half_en`` is sampled high at a ``clk`` edge, ``axi_clk`` rises at the
+next ``clk`` edge. The chip's AXI4-Lite master must launch and capture on
+those edges. The gate never passes two consecutive pulses, whatever
+``clk_half_en`` does. In scan shift (``test_mode`` high) the gate passes every
+pulse.
+
+3 Resets
+========
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite domain. Both
+are active low, asserted asynchronously and released through a synchronizer
+inside the block. Each must be held low for at least 8 ``clk`` cycles, with
+``clk`` running and ``clk_half_en`` toggling.
+
+At power-up both resets are asserted. ``axi_rst_n`` is released first, and
+``HASH_SEED``, ``ORDERED_VL`` and ``IDLE_GAP`` are written while ``rst_n`` is
+still held, because the core copies them only while it is in reset.
+``rst_n`` is then released. The ingress ports and the links come up 256
+cycles later, when the flowset tables are cleared. Later, either reset may be
+applied alone and in any order. The effect of each is given in the Gyre-LTX
+Interface and Register Guide, section 6.2.
+
+Two rules keep stale credits away from a restarted link. The link round trip,
+from ``lnkk_active`` at the pin to the partner's last response at the
+``revk_`` pins, must be shorter than 256 cycles. Software must keep
+``CTRL.ENABLE`` clear for at least 256 cycles before setting it again.
+
+4 Port Budgets
+==============
+
+The block's constraints state each port budget as the share of the port
+clock's period that is used outside the block, listed below. The times are
+given for the second bin.
+
+================================================  =========  ===========  =========
+Ports                                             Clock      Share        At 941 ps
+================================================  =========  ===========  =========
+``ingp_`` inputs, ``ingp_ready``                  clk        45.156%      425 ps
+``lnkk_`` outputs                                 clk        39.844%      375 ps
+``revk_`` inputs                                  clk        35.063%      330 ps
+``axi_`` inputs and outputs                       axi_clk    49.938%      940 ps
+``clk_half_en``, ``scan_en``, ``test_mode``,      clk        45.156%      425 ps
+``scan_in``, ``scan_out``
+================================================  =========  ===========  =========
+
+Every input is assumed driven by ``BUFx4_ASAP7_75t_R``, and every output
+drives 5 fF. In shift mode every port takes 45.156% of the 10 ns period. The
+resets are asynchronous, and their assertion paths are bounded to one period
+of their own domain. Budgets are counted from the mean clock arrival at the
+block's port registers.
+
+5 Pin Sides
+===========
+
+The pins are placed on three edges of the block, as listed below. Exact
+positions are in the LEF view.
+
+=========  ====================================================================
+Edge       Pins
+=========  ====================================================================
+North      ``ingp_`` for each port, centred above partition ``p`` (55, 165,
+           275 and 385 um from the west edge). ``clk`` at the middle.
+South      ``lnkk_`` and ``revk_``, directly below the pins of partition ``k``.
+West       ``axi_``, ``clk_half_en``, ``rst_n``, ``axi_rst_n``, ``test_mode``,
+           ``scan_en``, ``scan_in`` and ``scan_out``, beside the top strip.
+=========  ====================================================================
+
+6 Routing Above the Block
+=========================
+
+The block routes signals on M2 to M7. One third of the M7 tracks over the
+whole outline, about 2,290 of 6,875, is kept free for the chip's network
+spine. The free tracks lie in bands of routing blockage that run the full
+height of the outline and repeat every 19.2 um. The spine may use those bands
+and nothing else on M7 over the block. M8 and M9 carry the block's power grid.
+
+7 Power
+=======
+
+The block's grid runs up to M9 and is fed at the chip's power bumps over the
+outline, which are the supply sources of the block's IR-drop sign-off. The
+static IR-drop limit is 3% per rail from the bumps, shared out as 2.0% in the
+top's grid and 1.0% inside each partition. The chip's drop up to the bumps is
+not part of it. The block's power is first estimated at 0.3 W, of which
+108 mW is SRAM, and the figures are estimates because the SRAMs have typical
+views only.
+
+8 Hand-Off Views
+================
+
+Each level is delivered with the views below, for the base bin and, after the
+ECO rounds, for the final bin. ``make link-views`` and ``make top-views``
+build them into ``build/gyre_link/views/`` and ``build/gyre_ltx/views/``.
+
+=========  =============================  ==========================================
+View       Levels                         Content
+=========  =============================  ==========================================
+GDS        ``gyre_link``, ``gyre_ltx``    Layout, the top with the partitions
+LEF        ``gyre_link``, ``gyre_ltx``    Abstract with pins, blockages and the
+                                          M7 spine bands
+Liberty    ``gyre_link``, ``gyre_ltx``    Timing model, one file for each corner
+                                          (slow, typical, fast)
+Netlist    ``gyre_link``, ``gyre_ltx``    Verilog after scan stitching and routing
+SPEF       ``gyre_link``, ``gyre_ltx``    Parasitics, one file for each corner
+SDC        ``gyre_link``, ``gyre_ltx``    Constraints by mode (func, shift)
+=========  =============================  ==========================================
+
+Flat timing of the chip reads the top's netlist and SPEF with each partition's
+netlist and SPEF under its instance.
+
+9 Scan
+======
+
+The block has 20 scan chains. Partition ``k`` holds four of them, on
+``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, and the top holds four on bits
+[19:16]. Shift mode holds ``test_mode`` and ``scan_en`` at 1, ``rst_n`` and
+``axi_rst_n`` at 1, and runs ``clk`` at 100 MHz. The functional mode holds
+``test_mode`` and ``scan_en`` at 0. The library's scan flop has an inverted
+output only, so a chain may invert. Chain lengths are to be measured at scan
+insertion.
+
+10 Second Speed Bin
+===================
+
+The first bin is signed off at 980.4 ps and ships first. The second bin at
+941.2 ps is reached in timing ECO rounds on the routed databases, which resize
+cells and swap their flavour on at most 3% of each level's instances. Each
+round is proved equivalent to the frozen netlist. Outlines, pins, macros,
+power grid and clock tree do not change, so the LEF views of both bins are the
+same. The GDS, netlist, Liberty and SPEF views differ. The port budgets are
+shares of the period, so the same constraints serve both bins.
