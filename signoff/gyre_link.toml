@@ -1,0 +1,89 @@
+# ============================================================================
+# gyre_link.toml  Sign-off configuration of the link partition
+# ============================================================================
+
+include = "signoff/gyre_link.limits.toml"
+design = "designs/gyre_link.json"
+
+[files]
+synth = "build/gyre_link/synth.v"
+odb   = "build/gyre_link/7_final.odb"
+gds   = "build/gyre_link/7_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gyre_link/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gyre_link/shift.sdc"]
+
+# SRAMs, with the project's models
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# Scan, stitched after placement
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and clock gate test enables are added after synthesis"
+
+# Port budgets by interface, as shares of the period (figures at 941 ps).
+# The top's budgets at its pins add its own buffer and wire.
+
+[[timing.port]]
+name       = ["xb_*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]          # top's crossbar output register across the channel
+
+[[timing.port]]
+name       = ["cr_*"]
+modes      = ["func"]
+output_pct = [0.0, 65.0]          # added by the top's credit counters in the allocator loop
+
+[[timing.port]]
+name       = ["cfg_*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]          # register bus, registered on both sides
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["lnk_*"]
+modes      = ["func"]
+output_pct = [0.0, 44.0]          # 375 ps outside the block and 39 ps of the top's pin path
+
+[[timing.port]]
+name       = ["rev_*"]
+modes      = ["func"]
+input_pct  = [0.0, 39.5]          # 330 ps outside the block and 42 ps of the top's pin path
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]          # reset, test and scan ports from the top's registers
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["*"]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
