@@ -185,7 +185,12 @@ that starts at 0xFFFFFFFF, no bit reflection, and a final exclusive OR with
 --------------
 
 ``lnkk_active`` is high while the link is enabled (``CTRL.ENABLE``) and the
-core is out of reset, except for the first 256 cycles after a core reset. The
+core is out of reset, except for the first 256 cycles after a core reset.
+It is also held low while the rest of a cut packet is being discarded
+(see below), and every time it falls it stays low for at least 256 cycles.
+Credits and acknowledgments that the partner sent before a stop therefore
+arrive while they are ignored, provided the link round trip is shorter than
+256 cycles. The
 link runs while ``lnkk_active`` and ``revk_up`` are both high, as sampled at
 the partition's input register. While the link is not running, no flit is
 sent, and ``revk_credit``, ``revk_ack_valid``, ``revk_nak`` and
@@ -235,11 +240,17 @@ replays every flit still unacknowledged, from the oldest, before any new flit.
 A NAK outside the window is ignored like an acknowledgment. ``revk_nak``
 without ``revk_ack_valid`` has no effect.
 
-When flits are unacknowledged and no acknowledgment in the window has arrived
-for ``ACK_TIMEOUT`` cycles outside a replay, the link replays from the oldest
-unacknowledged flit. A NAK or timeout during a replay restarts the replay from
+A timeout counter counts the cycles in which flits are unacknowledged and no
+replay is in progress. It restarts at zero on every acknowledgment in the
+window and when a replay starts, and when it reaches ``ACK_TIMEOUT`` the link
+replays from the oldest unacknowledged flit. A NAK or timeout during a replay restarts the replay from
 the oldest unacknowledged flit. The replay buffer holds 256 flits, and while
-256 flits are unacknowledged no new flit is sent.
+256 flits are unacknowledged no new flit is sent. A replay runs to its end
+even when acknowledgments overtake it, so the partner can receive flits
+that it has already acknowledged, and it must drop every flit whose
+sequence number is not the one it expects. A flit counts as unacknowledged
+from the cycle it leaves the egress queue, up to three cycles before it
+appears at the pins.
 
 4.6 Pause
 ---------
@@ -334,6 +345,8 @@ same cycle, the write goes first. Responses are OKAY, SLVERR or DECERR:
   then has no effect;
 - an access to an address of 0x500 or above completes with DECERR.
 
+Read data is zero with SLVERR and DECERR. Address bits [1:0] are ignored.
+
 6 Clocks and Resets
 ===================
 
@@ -344,7 +357,9 @@ same cycle, the write goes first. Responses are OKAY, SLVERR or DECERR:
 ``clk_half_en`` is registered, and a pulse passes only when the registered
 input is high and the gate passed no pulse in the previous cycle, so no two
 consecutive pulses pass. The chip drives ``clk_half_en`` high in every second
-cycle. In scan shift (``test_mode`` high) the gate passes every pulse.
+cycle. In scan shift (``test_mode`` high) the gate passes every pulse. During a
+core reset the gate follows the registered phase only, so ``axi_clk`` keeps
+running while ``clk_half_en`` alternates, and stops if it is held high.
 
 6.2 Resets
 ----------
@@ -374,8 +389,9 @@ Reset          Minimum length         Effect
 The minimum lengths cover the two-stage synchronizers, one edge of
 ``axi_clk`` with the core reset seen by the AXI domain, and the partition's
 own reset register. No port accepts a transfer while the logic behind it is
-in reset. A transfer at the first edge after a reset ends is accepted only by
-the AXI4-Lite port. The ingress ports accept flits once the sweep ends.
+in reset. Ready outputs are registered, so an AXI4-Lite access presented in
+the first cycle after ``axi_rst_n`` or ``rst_n`` is released is accepted a
+few cycles later, and the ingress ports accept flits once the sweep ends.
 
 7 Partition Ports
 =================
