@@ -12,6 +12,9 @@ BUILD_DIR   := build/$(DESIGN)
 
 include $(LEVEL_DIR)/config.mk
 
+# Own floorplan check of the level
+CHECK_SCRIPT ?= scripts/check_floorplan.tcl
+
 # ============================================================================
 # Tools
 # ============================================================================
@@ -59,7 +62,7 @@ BLOCK_FAST_LIBS := $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_FF.li
 # Kit cells the flow never uses.  Flops without a scan twin go too, because
 # every flop is swapped to its SDFH twin after floorplan.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
-                  DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
+                  DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
 
 # ============================================================================
 # Stage inputs
@@ -149,7 +152,7 @@ early:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
 check:
-	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(OPENROAD_RUN) $(CHECK_SCRIPT)
 
 # The picture is drawn off screen
 image:

@@ -48,12 +48,6 @@ set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive tag]} {
-    if {[regexp {^(DFF|DHL|DLL|SDF)} $master_name] && ![string match SDF* $master_name]} {
-      error "scan: $name is a $master_name, which has no scan twin"
-    }
-    continue
-  }
   set excluded 0
   foreach pattern $::env(SCAN_EXCLUDE) {
     if {[string match $pattern $name]} {
@@ -62,6 +56,12 @@ foreach inst [$block getInsts] {
   }
   if {$excluded} {
     lappend kept $name
+    continue
+  }
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive tag]} {
+    if {[regexp {^(DFF|DHL|DLL|SDF)} $master_name] && ![string match SDF* $master_name]} {
+      error "scan: $name is a $master_name, which has no scan twin"
+    }
     continue
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$tag]
@@ -89,6 +89,15 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm SE]
   set old_net [$iterm getNet]
   if {$old_net eq $scan_enable} {
+    continue
+  }
+  set tied_low 0
+  foreach other [$old_net getITerms] {
+    if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+      set tied_low 1
+    }
+  }
+  if {!$tied_low} {
     continue
   }
   $iterm disconnect

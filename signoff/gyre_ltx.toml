@@ -1,0 +1,83 @@
+# ============================================================================
+# gyre_ltx.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/gyre_ltx.limits.toml"
+design = "designs/gyre_ltx.json"
+
+[files]
+synth = "build/gyre_ltx/synth.v"
+odb   = "build/gyre_ltx/7_final.odb"
+gds   = "build/gyre_ltx/7_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gyre_ltx/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gyre_ltx/shift.sdc"]
+
+# Flowset SRAM, with the project's model
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# Link partition, hardened once and placed four times
+
+[[macro]]
+name = "gyre_link"
+lef  = "build/gyre_link/views/gyre_link.lef"
+gds  = "build/gyre_link/7_final.gds"
+lib  = { slow = "build/gyre_link/views/gyre_link_SS.lib", typical = "build/gyre_link/views/gyre_link_TT.lib", fast = "build/gyre_link/views/gyre_link_FF.lib" }
+
+# SRAMs inside the partition, simulated in its RTL
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# Scan, stitched after placement
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and clock gate test enables are added after synthesis"
+
+# Reset synchronizers
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through u_clocking.u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+modes  = ["func"]
+reason = "AXI4-Lite domain reset, asserted asynchronously and released through u_clocking.u_axi_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "the reset synchronizers stay out of the scan chains, so shift mode sees the same two-stage release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+modes  = ["shift"]
+reason = "the reset synchronizers stay out of the scan chains, so shift mode sees the same two-stage release"
