@@ -18,6 +18,7 @@ help:
 	@echo "make link-early        signoff run --early on the placed database"
 	@echo "make link-check        floorplan and scan targets on the placed database"
 	@echo "make link-image        layout picture of the placed database"
+	@echo "make model             Murphi models of the link protocol and the flowset pipeline"
 	@echo "make ci                the checks that run on every landing"
 
 link-%:
@@ -27,20 +28,20 @@ top-%:
 	@$(LEVEL_MAKE) DESIGN=gyre_ltx $*
 
 # ============================================================================
+# Protocol models (outside CI)
+# ============================================================================
+
+.PHONY: model
+model:
+	command -v rumur >/dev/null 2>&1 || { apt-get update && apt-get install -y --no-install-recommends rumur gcc; }
+	$(MAKE) -C protocol model
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-# The partition is placed and judged.  A top level whose flow is not set up
-# yet is left out.
-TOP_READY := $(wildcard flow/gyre_ltx/config.mk)
-CI_CHECKS := lock,design,bench
-
+# Sources and bench of both levels are judged, and both levels are placed on
+# their floorplans and held to their constraints and floorplan targets.
 .PHONY: ci
 ci:
-	signoff run signoff/gyre_link.toml --only $(CI_CHECKS)
-	$(if $(TOP_READY),signoff run signoff/gyre_ltx.toml --only $(CI_CHECKS))
-	@$(LEVEL_MAKE) DESIGN=gyre_link place
-	@$(LEVEL_MAKE) DESIGN=gyre_link early
-	@$(LEVEL_MAKE) DESIGN=gyre_link check
-	$(if $(TOP_READY),@$(LEVEL_MAKE) DESIGN=gyre_ltx synth)
-	$(if $(TOP_READY),@$(LEVEL_MAKE) DESIGN=gyre_ltx early EARLY_INPUT=build/gyre_ltx/synth.v)
+	bash scripts/ci.sh

@@ -57,17 +57,26 @@
     "top": "gyre_ltx_tb",
     "files": [
       "tb/ltx_ref_pkg.sv",
-      "tb/ltx_axi_master.sv",
-      "tb/ltx_ingress.sv",
-      "tb/ltx_partner.sv",
       "tb/ltx_scoreboard.sv",
+      "tb/ltx_partner.sv",
+      "tb/ltx_ingress.sv",
+      "tb/ltx_axi_master.sv",
       "tb/gyre_ltx_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=ordered +seed=2",
+      "+test=fairness +seed=3",
+      "+test=replay +seed=4",
+      "+test=pause +seed=5",
+      "+test=restart +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=axi_reset +seed=8",
+      "+test=reset_min +seed=9",
+      "+test=regs +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
@@ -76,7 +85,8 @@
     "fakeram_256x64",
     "fakeregfile_128x64",
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "gyre_link"
   ],
   "platform": "asap7",
   "flow": {

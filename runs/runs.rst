@@ -1,0 +1,25 @@
+=====================
+Gyre-LTX Run Register
+=====================
+
+1 Runs
+======
+
+Every run of the flow that decided something is listed below, failed ones
+too. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on
+the typical-only SRAM views and 30 ps of setup uncertainty, with ideal
+clocks and placement-estimated wires, so every slack is an estimate. Hold,
+DRC and overflow columns stay empty until the level is routed.
+
+==========================  ==========  =========  ==========  ==========  ======  ========  =====  ============
+Run                         Level       Stage      WNS (ps)    TNS (ps)    Hold    Overflow  DRC    Area (um2)
+==========================  ==========  =========  ==========  ==========  ======  ========  =====  ============
+link_trial_placement        gyre_link   place      +108.1      0           n/r     n/r       n/r    11,268 die
+top_strip_height            gyre_ltx    groute     n/r         n/r         n/r     0 (80 um  n/r    see record
+                                                                                   and up)
+top_trial_placement         gyre_ltx    place      -33.3       -83.1       n/r     n/r       n/r    96,097 die
+==========================  ==========  =========  ==========  ==========  ======  ========  =====  ============
+
+``n/r`` means not reached. The die areas are 90.72 x 124.2 um for the
+partition and 438.4 x 219.2 um for the top. The records are in this folder
+under the run names.
