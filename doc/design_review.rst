@@ -46,8 +46,9 @@ The cases, their fixes and the runs that cover them are listed below.
      - high
      - One joint pick for the four ports per cycle on usable credit (limited
        by egress space, zero while paused, less grants not yet seen), in a
-       rotation. A refused head leaves that link out.
-     - bench run workload (unordered part)
+       rotation. A refused unordered head leaves that link out. A refused
+       ordered head stays on its link, because its bucket already names it.
+     - bench run workload (unordered part), flowset pipeline model
    * - R3
      - The round robin saw only requests that fit, so a stream of 2-flit
        packets kept the credit below 8 and starved an 8-flit head of an
@@ -70,7 +71,9 @@ The cases, their fixes and the runs that cover them are listed below.
        idle gap a later packet moved to another link and could arrive first.
      - high
      - Flits counted from the pick. ``cr_vl_busy`` covers a flit from dequeue
-       to acknowledgment. Least legal idle gap derived.
+       to acknowledgment and reaches the F1 logic at most one cycle after the
+       free report. Order then holds at every idle gap, 0 included, and the
+       raise of ``IDLE_GAP`` to at least 4 is kept as a traffic setting.
      - flowset pipeline model, bench run ordered
    * - R6
      - An AXI read of a link register was forwarded on the register bus as a
@@ -143,16 +146,19 @@ The cases, their fixes and the runs that cover them are listed below.
        partner returned its whole buffer, so it could overflow.
      - high
      - While a link is not running, its credit counters are held at minus
-       the VL's occupancy, so the returned buffer first covers the flits
-       already granted.
+       the VL's egress occupancy and nothing is granted on it. The partner
+       returns only its free slots at a start, and these credits first cover
+       the flits already granted.
      - bench run restart (the partner checks its buffer), link protocol model
    * - C3
      - A link restart in mid-packet sent the rest of the packet without its
        head.
      - high
-     - At a link start the rest of a partly sent packet is discarded through
-       its last flit, including flits still in the crossbar, its slots are
-       returned and the flits are counted.
+     - At a link stop the rest of a partly sent packet is discarded through
+       its last flit, including flits still arriving from the crossbar. Its
+       slots are freed without returning credit, and the flits are counted.
+       ``lnkk_active`` stays low while the discard is pending and for at
+       least 256 cycles after every fall.
      - bench run restart, link protocol model
    * - C4
      - A request that did not fit held the link's round-robin pointer, so

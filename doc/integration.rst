@@ -11,12 +11,13 @@ hardened link partition. The levels are listed below.
 ===============  ==================================  ==========  ================
 Module           Instances                           Outline     SRAMs per copy
 ===============  ==================================  ==========  ================
-``gyre_ltx``     1, the block                        440 x 220   4
-``gyre_link``    ``u_link0`` to ``u_link3`` in the   102 x 125   7
-                 top, link ``k`` in ``u_linkk``
+``gyre_ltx``     1, the block                        438.4 x     4
+                                                     219.2
+``gyre_link``    ``u_link0`` to ``u_link3`` in the   90.72 x     7
+                 top, link ``k`` in ``u_linkk``      124.2
 ===============  ==================================  ==========  ================
 
-Outlines are in micrometres and are first estimates until RTL freeze, which
+Outlines are in micrometres, from the trial placement, and may move until RTL freeze, which
 has not been declared. The chip instantiates ``gyre_ltx`` only.
 
 2 Clocks
@@ -52,10 +53,10 @@ cycles later, when the flowset tables are cleared. Later, either reset may be
 applied alone and in any order. The effect of each is given in the Gyre-LTX
 Interface and Register Guide, section 6.2.
 
-Two rules keep stale credits away from a restarted link. The link round trip,
-from ``lnkk_active`` at the pin to the partner's last response at the
-``revk_`` pins, must be shorter than 256 cycles. Software must keep
-``CTRL.ENABLE`` clear for at least 256 cycles before setting it again.
+The link round trip, from ``lnkk_active`` at the pin to the partner's last
+response at the ``revk_`` pins, must be shorter than 256 cycles, because
+``lnkk_active`` stays low for 256 cycles after every fall and stale credits
+must arrive within that time.
 
 4 Port Budgets
 ==============

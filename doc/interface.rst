@@ -94,7 +94,9 @@ flit has ``last`` set. A port carries one packet at a time, so the next
 until one arrives with ``first`` set. The sideband is read only with a
 ``first`` flit. A packet whose header length differs from its flit count, or
 a ``first`` inside a packet, is a protocol error of the sender, and the
-block's behaviour is then undefined.
+block's behaviour is then undefined. A header length outside 2 to 8 is also
+a protocol error of the sender. Such a head never fits the allocator's
+checks, so its port stalls.
 
 3.2 Header sideband
 -------------------
@@ -128,16 +130,15 @@ unless the bucket is invalid, or both of these hold:
 2. the old link holds no flit of that VL: none picked for it and not yet
    queued, none queued, and none sent and not yet acknowledged.
 
-In those cases the packet takes the link with the most usable credit for its
-VL. The effective idle gap is ``IDLE_GAP``, raised to 4 when it is
-programmed lower. A bucket idle for longer than the wrap can appear recent,
-and its flow then stays on its link, which keeps order.
+In those cases the packet takes the link that the adaptive pick of the
+Gyre-LTX Specification, section 2.1.4, chooses by usable credit. The
+effective idle gap is ``IDLE_GAP``, raised to 4 when it is programmed lower.
+A bucket idle for longer than the wrap can appear recent, and its flow then
+stays on its link, which keeps order.
 
-A packet of any other VL takes the link with the most usable credit for its
-VL. Usable credit is the link's credit counter for the VL, limited by the
-free egress slots of that VL, and zero while the VL is paused on that link
-or the link is down. Packets of one flow of an ordered VL leave the block in
-arrival order. Packets of other VLs may be reordered.
+A packet of any other VL takes the link of the adaptive pick. Packets of one
+flow of an ordered VL leave the block in arrival order. Packets of other VLs
+may be reordered.
 
 3.4 Ready and throughput
 ------------------------
@@ -184,46 +185,61 @@ that starts at 0xFFFFFFFF, no bit reflection, and a final exclusive OR with
 4.3 Link state
 --------------
 
-``lnkk_active`` is high while the link is enabled (``CTRL.ENABLE``) and the
-core is out of reset, except for the first 256 cycles after a core reset.
-It is also held low while the rest of a cut packet is being discarded
-(see below), and every time it falls it stays low for at least 256 cycles.
-Credits and acknowledgments that the partner sent before a stop therefore
-arrive while they are ignored, provided the link round trip is shorter than
-256 cycles. The
-link runs while ``lnkk_active`` and ``revk_up`` are both high, as sampled at
-the partition's input register. While the link is not running, no flit is
+The link runs while ``lnkk_active`` and ``revk_up`` are both high, as sampled
+at the partition's input register. While the link is not running, no flit is
 sent, and ``revk_credit``, ``revk_ack_valid``, ``revk_nak`` and
 ``revk_pause_valid`` are ignored.
+
+``lnkk_active`` is high while the link is enabled (``CTRL.ENABLE``) and the
+core is out of reset, except in the cases below:
+
+- the first 256 cycles after a core reset;
+- while the rest of a cut packet is being discarded;
+- for at least 256 cycles after every fall.
+
+When the link stops while a packet is partly sent, the packet's remaining
+flits, including those still arriving from the crossbar, are discarded
+through its ``last`` flit and counted in ``FLITS_DISCARDED``. The flits of
+other packets in the egress queue are kept.
 
 Each time the link starts to run:
 
 - sequence numbers restart at 0;
 - every unacknowledged flit is discarded and counted in ``FLITS_DISCARDED``;
-- if a packet was partly sent when the link stopped, its remaining flits,
-  including those still arriving from the crossbar, are discarded through its
-  ``last`` flit and counted in ``FLITS_DISCARDED``;
-- the flits of other packets in the egress queue are kept and sent in order;
+- the packets in the egress queue are sent in order;
 - all pause timers are cleared.
 
-The partner must treat the start as a fresh link: it expects sequence number
-0, and it returns its whole receive buffer as credits for each VL.
+The link partner must keep the rules below.
+
+- It treats every start as a fresh link and expects sequence number 0.
+- After its own reset it holds ``revk_up`` low for longer than the link
+  round trip.
+- The link round trip is shorter than 256 cycles. It runs from a change of
+  ``lnkk_active`` at the pin to the arrival at the ``revk_`` pins of the last
+  response that the partner sent before it saw the change. Credits and
+  acknowledgments of an earlier run then arrive while they are ignored.
+- It drops every flit whose sequence number is not the one that it expects,
+  including a replayed flit that it has already accepted.
+- With ``ACK_TIMEOUT`` = 0, it NAKs every flit that it rejects. Otherwise a
+  replayed flit that arrives corrupted again is never replayed, and the link
+  stalls.
+- It returns credits as section 4.4 states.
 
 4.4 Credits
 -----------
 
 The partner returns one credit of VL ``v`` in each cycle in which
-``revk_credit[v]`` is high. The block holds a credit counter for each link and
-VL, which the partner's credits raise and grants lower by the packet length.
-A packet is granted only when the counter is at least its length, so the
-partner never receives more flits of a VL than it has returned credits. The
-partner may hold up to 255 credits for each VL.
+``revk_credit[v]`` is high. At each start it returns one credit for each free
+slot of its receive buffer for that VL, and after that one credit for each
+slot that it frees. It may hold up to 255 credits for each VL.
 
-While a link is not running, its counters are held at minus the flits of that
-VL that are granted and still in the block. When the link starts, the
-partner's returned buffer therefore first covers the flits that were already
-granted, and the partner can never be sent more than its buffer. A credit
-reaches the counter 4 cycles after it is sampled at the ``revk_credit`` pin.
+The block holds a credit counter for each link and VL, which the partner's
+credits raise and grants lower by the packet length. A packet is granted only
+when the counter is at least its length, and never while the link is not
+running. Flits granted before a stop and sent after the next start are
+covered by the credits returned after that start, so the partner never
+receives more flits of a VL than it has free slots. A credit reaches the
+counter 4 cycles after it is sampled at the ``revk_credit`` pin.
 
 4.5 Acknowledgments and replay
 ------------------------------
@@ -243,14 +259,13 @@ without ``revk_ack_valid`` has no effect.
 A timeout counter counts the cycles in which flits are unacknowledged and no
 replay is in progress. It restarts at zero on every acknowledgment in the
 window and when a replay starts, and when it reaches ``ACK_TIMEOUT`` the link
-replays from the oldest unacknowledged flit. A NAK or timeout during a replay restarts the replay from
-the oldest unacknowledged flit. The replay buffer holds 256 flits, and while
-256 flits are unacknowledged no new flit is sent. A replay runs to its end
-even when acknowledgments overtake it, so the partner can receive flits
-that it has already acknowledged, and it must drop every flit whose
-sequence number is not the one it expects. A flit counts as unacknowledged
-from the cycle it leaves the egress queue, up to three cycles before it
-appears at the pins.
+replays from the oldest unacknowledged flit. A NAK during a replay restarts
+the replay from the oldest unacknowledged flit. The replay buffer holds 256
+flits, and while 256 flits are unacknowledged no new flit is sent. A replay
+runs to its end even when acknowledgments overtake it, so the partner can
+receive flits that it has already acknowledged and drops them (section 4.3).
+A flit counts as unacknowledged from the cycle it leaves the egress queue, up
+to three cycles before it appears at the pins.
 
 4.6 Pause
 ---------
@@ -305,6 +320,8 @@ Offset    Register        Access  Reset        Fields
 domain in every cycle of a core reset, and are held there while the core
 runs. A new value therefore takes effect at the next core reset, and a
 register write or an AXI reset never moves a flow in mid-traffic.
+``IDLE_GAP`` reads back as written, while its core copy is raised to 4 when
+the value is below 4 (section 3.3).
 
 5.3 Link registers
 ------------------
@@ -329,7 +346,7 @@ Offset    Register              Access  Reset        Fields
 0x18      ``NAKS``              RC      0x00000000   NAKs accepted
 0x1C      ``TIMEOUTS``          RC      0x00000000   Acknowledgment timeouts
 0x20      ``ACKS_IGNORED``      RC      0x00000000   Acknowledgments outside the window
-0x24      ``FLITS_DISCARDED``   RC      0x00000000   Flits discarded at link starts
+0x24      ``FLITS_DISCARDED``   RC      0x00000000   Flits discarded at link stops and starts
 ========  ====================  ======  ===========  ============================================
 
 5.4 AXI4-Lite behaviour
@@ -340,9 +357,9 @@ The slave handles one access at a time. It accepts a write when
 and ``axi_wready`` together. When a read and a write could both start in the
 same cycle, the write goes first. Responses are OKAY, SLVERR or DECERR:
 
-- an access to a link register or to ``STATUS`` while the core is in reset,
-  or in flight when a core reset starts, completes with SLVERR, and a write
-  then has no effect;
+- an access to a link register or to ``STATUS`` completes with SLVERR when
+  its response would be given while the core domain is in reset, or when a
+  core reset started while it was in flight, and a write then has no effect;
 - an access to an address of 0x500 or above completes with DECERR.
 
 Read data is zero with SLVERR and DECERR. Address bits [1:0] are ignored.
@@ -378,10 +395,11 @@ Reset          Minimum length         Effect
                                       release. ``lnkk_active`` and ``lnkk_valid`` are low
                                       over the same time. AXI-domain registers keep their
                                       values. Accesses to core-domain registers complete
-                                      with SLVERR.
+                                      with SLVERR (section 5.4).
 ``axi_rst_n``  8 ``clk`` cycles       Returns the top registers to their reset values and
                                       clears the register bus bridge. The AXI ready and
-                                      valid outputs are low during the reset. The core
+                                      valid outputs are low from the first ``axi_clk`` edge
+                                      of the reset until after its release. The core
                                       domain, its copies of the configuration and the link
                                       registers are unaffected.
 =============  =====================  ==========================================================
@@ -427,8 +445,9 @@ Port                   Dir   Width  Description
 ``cfg_rdata``          out   32     Read data, valid with ``cfg_ack``
 =====================  ====  =====  ===================================================
 
-``cfg_ack`` follows ``cfg_req`` by exactly two cycles. ``cr_up`` and
-``cr_credit`` leave on paths of equal latency, as do ``cr_free_valid`` and
-``cr_vl_busy``, so the top sees a flit leave the queue and become busy in the
-same cycle. A slot is freed when its flit is dequeued, whether it is sent or
-discarded at a link start.
+``cfg_ack`` follows ``cfg_req`` by exactly two cycles. ``xb_first`` and
+``xb_last`` are low when ``xb_valid`` is low. ``cr_up`` and ``cr_credit``
+leave on paths of equal latency, as do ``cr_free_valid`` and ``cr_vl_busy``,
+so the top sees a flit leave the queue and become busy in the same cycle. A
+slot is freed when its flit is dequeued, whether it is sent or discarded
+after a link stop.

@@ -81,7 +81,8 @@ at which the packet's first flit is registered at its ingress port (edge 0).
      - top
      - 1 or more
      - Allocate. Credit and egress space check, grant, debit, crossbar select
-       registered at edge 3. A refused head waits here.
+       registered at edge 3. A refused head waits here or is picked again
+       (section 2.1.4).
    * - X
      - top
      - 1 per flit
@@ -153,7 +154,7 @@ invalid, or both of these hold at its F2:
 1. ``(now - last_seen) mod 8192`` is greater than the effective idle gap, and
 2. the old link holds no flit of that VL.
 
-In either case the head takes the link of the adaptive pick (section 2.1.4)
+In either case the head takes a link from the adaptive pick (section 2.1.4)
 and the bucket is written with it. Condition 2 is taken from the guard, made
 of the three sources below, which together cover a flit from its pick to its
 acknowledgment. Because a VL is either ordered or unordered for as long as the
@@ -184,44 +185,61 @@ head.
 The free report and the busy report leave the partition's output register in
 the same cycle on paths of equal latency, and the top registers the busy
 report once as the occupancy counter registers the free report, so a flit
-passes from the occupancy to the busy bit without a gap. Unacknowledged flits
-are included because a replay on the old link could otherwise deliver an
-earlier packet after a later one sent on the new link.
+passes from the occupancy to the busy bit without a gap. ``cr_vl_busy`` may
+reach the F1 logic at most one cycle after the free report of the same
+dequeue. With two cycles, a following head can see neither the occupancy nor
+the busy bit and move. Unacknowledged flits are included because a replay on
+the old link could otherwise deliver an earlier packet after a later one sent
+on the new link.
 
 2.1.3 Least idle gap
 ~~~~~~~~~~~~~~~~~~~~
 
-Condition 2 keeps order by itself when every flit ahead of a head on the old
-link is in the guard at the moment the head's move is decided. The guard is
-read in F1, and a head enters it at the edge that ends its F2. Heads of one
+Condition 2 keeps order by itself, because every flit ahead of a head on the
+old link is in the guard at the moment the head's move is decided. The guard
+is read in F1, and a head enters it at the edge that ends its F2. Heads of one
 port reach F1 at least two cycles apart, so a following head of the same
-bucket always reads a guard that holds its predecessor, and order does not
-rest on the idle gap in normal operation.
+bucket always reads a guard that holds its predecessor. The flowset pipeline
+model shows that order holds at every idle gap, 0 included, so the least
+legal idle gap is 0 and the age test adds nothing to order.
 
-The least legal idle gap is 4 cycles, twice the least spacing of two heads of
-a port. The age test then refuses a move to a following head of the same
-bucket until its predecessor has left F3, which gives at least two cycles of
-margin against a guard entry that lands late. A programmed ``IDLE_GAP`` below
-4 is raised to 4. The flowset pipeline model checks the move rule at this
-value, with a refused head and a NAK on the old link, and the least value is
-corrected if the model finds a counterexample.
+The hardware still raises a programmed ``IDLE_GAP`` below 4 to 4, as the
+Gyre-LTX Interface and Register Guide, section 3.3, states. This is a traffic
+setting that limits how often a flow changes link, and order does not need
+it.
 
 2.1.4 Adaptive pick
 ~~~~~~~~~~~~~~~~~~~
 
-A head of an unordered VL never uses the table and takes the link with the
-most usable credit for its VL. An ordered head that may move, or whose bucket
-is invalid, takes the same pick. Usable credit of link ``k`` for VL ``v`` is
-the smaller of the credit counter and the free egress slots (16 minus the
-occupancy), less the grants that the pick's registered copy of the counters
-does not yet hold. It is zero while ``v`` is paused on ``k`` (``cr_paused``)
-or while ``k`` is not running (``cr_up`` low).
+A head of an unordered VL never uses the table and takes its link from the
+adaptive pick. Usable credit of link ``k`` for VL ``v`` is the smaller of the
+credit counter and the free egress slots (16 minus the occupancy), less the
+grants that the pick's registered copy of the counters does not yet hold, and
+less the flits of heads already queued for link ``k`` and not yet granted.
+For each head, the links are ranked by the keys below, each key deciding only
+between links that are equal in the keys above it.
+
+1. The link is running (``cr_up``) and ``v`` is not paused on it
+   (``cr_paused``).
+2. The link has not refused the head.
+3. The link was not picked in the last cycle.
+4. The link was not picked in the cycle before.
+5. More usable credit.
+6. The link nearest the port's index, counting from link ``p`` upward
+   modulo 4.
 
 The pick is one decision for the four ports in each cycle. Waiting heads are
-taken in a rotation that advances by one port every cycle. The first takes the
-best link, the next the second best, and so on, so heads picked in one cycle
-never collide. Ties go to the lower link number. A head refused by the
-allocator leaves that link out of its next pick.
+taken in a rotation that advances by one port in every cycle in which a head
+is picked, and each takes its best link that no head ahead of it took, so
+heads picked in one cycle never collide. An unordered head refused by the
+allocator is picked again, without the link that refused it.
+
+An ordered head that moves, or whose bucket is invalid, takes its port's own
+best link by the ranking above, not the link of the joint pick, because the
+bucket write issued in F2 needs the link at the start of F2. An ordered head
+refused by the allocator stays on its link and is never picked again,
+because its bucket already names that link and the next head of the flow
+follows it there.
 
 2.2 Allocator
 -------------
@@ -239,6 +257,7 @@ granted on link ``k`` only when every condition below holds.
 =================================  ===============================================
 Condition                          Rule
 =================================  ===============================================
+Link running                       ``cr_up[k]`` high
 Credit                             ``credit[k][v] >= L``
 Egress space                       ``occupancy[k][v] + L <= 16``
 Link free                          No packet on link ``k``'s crossbar path, or its
@@ -270,11 +289,12 @@ adds one gate to the loop.
 Each link and VL has a 9-bit signed credit counter, 32 in all. While the link
 runs, the partner's credits (``cr_credit[v]``) raise it by one each and grants
 lower it by the packet length. While the link is not running (``cr_up`` low),
-the counter is held at minus the VL's occupancy, the flits granted and not yet
-freed. When the link starts, the partner returns its whole buffer, which first
-covers the flits already granted, so the partner is never sent more than its
-buffer. The partner holds at most 255 credits for each VL, so a counter ranges
-from -16 to 255.
+the counter is held at minus the VL's egress occupancy, the flits granted and
+not yet freed by ``cr_free_valid``. After a start the partner returns credits
+only for its free buffer slots, and these first cover the flits already
+granted, so the partner is never sent more flits than it has free slots. The
+partner holds at most 255 credits for each VL, so a counter ranges from -16
+to 255.
 
 2.2.4 Egress slots and the slot loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +347,9 @@ which spans every cycle in which the flit is in the ring.
 The scheduler starts a packet of a VL whose ring holds a first flit and which
 is not paused, by round robin over the VLs. It then sends that packet's flits
 in order, with idle cycles when the next flit has not yet arrived, and packets
-never interleave on a link.
+never interleave on a link. Packets are queued whole, so ``lnkk_first`` is
+rebuilt from the ``last`` flags (the flit after a last flit of a VL is a
+first flit), and ``xb_first`` is not used.
 
 Each priority has a pause timer, and VL ``v`` uses priority ``v``. A pause
 request sets the timer of every priority in its mask to
@@ -348,43 +370,47 @@ A replayed flit has its CRC computed again over the same fields, so it leaves
 with the sequence number and CRC that it had when first sent.
 
 A cumulative acknowledgment in the window frees every entry up to its
-sequence number. A NAK, or ``ACK_TIMEOUT`` cycles without an acknowledgment
-outside a replay, replays from the oldest unacknowledged flit, and new flits
-wait until the replay ends. A NAK or timeout during a replay restarts it. While
-256 flits are unacknowledged, no new flit is sent. An acknowledgment outside
-the window is ignored and counted. The window rule is given in the Gyre-LTX
-Interface and Register Guide, section 4.5.
+sequence number. A NAK, or an acknowledgment timeout, replays from the oldest
+unacknowledged flit, and new flits wait until the replay ends. A NAK during a
+replay restarts it. While 256 flits are unacknowledged, no new flit is sent.
+An acknowledgment outside the window is ignored and counted. The window and
+timeout rules are given in the Gyre-LTX Interface and Register Guide,
+section 4.5.
 
-2.3.4 Link state and link start
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The replay buffer SRAMs are single-ported. A replay that starts in the cycle
+after a new flit therefore sends one idle cycle first, because the new
+flit's write takes the replay buffer in that cycle.
+
+2.3.4 Link stop and start
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A link runs while ``lnkk_active`` and ``revk_up`` are both high, as sampled at
 the partition's input register. ``lnkk_active`` follows ``CTRL.ENABLE`` and is
 low during a core reset and the table sweep after it. While the link is not
-running, it sends nothing, ignores the other reverse channel inputs, and the
-top holds its credit counters at minus the occupancy (section 2.2.3).
+running, it sends nothing and ignores the other reverse channel inputs, and
+the top treats it as sections 2.2.1 and 2.2.3 state.
+
+When the link stops while a packet is partly sent, the partition discards the
+rest of that packet through its ``last`` flit, including flits still arriving
+from the crossbar. Each discarded flit frees its slot on ``cr_free_valid``
+and is counted in ``FLITS_DISCARDED``, but returns no credit. ``lnkk_active``
+is held low while such a discard is pending, so every discard ends while the
+link is down, and the counter held at minus the occupancy accounts for it.
+After every fall ``lnkk_active`` also stays low for at least 256 cycles.
+That is longer than the link round trip that the Gyre-LTX Interface and
+Register Guide, section 4.3, allows, so credits and acknowledgments sent by
+the partner before a stop arrive while they are ignored.
 
 When the link starts to run:
 
 - sequence numbers restart at 0;
 - every unacknowledged flit is discarded and counted in ``FLITS_DISCARDED``;
-- a packet whose first flit was sent and whose last was not is discarded
-  through its ``last`` flit, including flits still arriving from the crossbar,
-  and its slots are returned on ``cr_free_valid`` and counted in
-  ``FLITS_DISCARDED``;
-- the other packets in the egress queue are kept and sent in order;
+- the packets in the egress queue are kept and sent in order;
 - every pause timer is cleared.
 
-Discards of a partly sent packet may also take place while the link is down.
-The partner treats the start as a fresh link, expects sequence number 0 and
-returns its whole receive buffer as credits.
-
-Credits and acknowledgments sent by the partner before a stop must arrive
-while the link is not running. The link round trip, from ``lnkk_active`` at
-the pin to the last reverse channel response at the ``revk_`` pins, must
-therefore be shorter than 256 cycles, the length of the table sweep after a
-core reset. For the same reason, ``CTRL.ENABLE`` must stay clear for at least
-256 cycles before it is set again.
+The partner's duties at a start are given in the Gyre-LTX Interface and
+Register Guide, sections 4.3 and 4.4. The link protocol model checks these
+rules (section 9.2).
 
 2.3.5 Reports to the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,9 +418,12 @@ core reset. For the same reason, ``CTRL.ENABLE`` must stay clear for at least
 The partition reports to the top on registered paths whose stage counts are
 fixed in the RTL and do not change with the clock. ``cr_up`` and
 ``cr_credit`` leave on paths of equal latency, as do ``cr_free_valid`` with
-``cr_free_vl`` and ``cr_vl_busy``. A returned credit reaches the allocator
-through the registers below, counted in edges after the edge that samples it
-at the ``revk_credit`` pin.
+``cr_free_vl`` and ``cr_vl_busy``. A free report must not reach the top later
+than the ``cr_up`` rise that it precedes. The counter is released at minus
+the occupancy when ``cr_up`` rises, and a later free report would lower the
+occupancy without raising the counter, so the credit would be lost. A
+returned credit reaches the allocator through the registers below, counted in
+edges after the edge that samples it at the ``revk_credit`` pin.
 
 ===========  ============================================
 Edge         Register
@@ -503,14 +532,16 @@ The chip's clock controller gives the phase of ``axi_clk`` on
 ``clk_half_en``. The gate is driven as follows:
 
 - ``half_en_q`` registers ``clk_half_en``;
-- ``pass = half_en_q & ~pass_q``, and ``pass_q`` registers ``pass`` and is
-  cleared by the core reset;
+- ``pass = half_en_q & ~pass_q``, and ``pass_q`` registers ``pass``, except
+  during a core reset, when it loads ``half_en_q``;
 - the integrated clock gate takes ``pass`` as its enable and ``test_mode`` as
   its test enable.
 
-No two consecutive pulses pass, whatever ``clk_half_en`` does. When
-``clk_half_en`` is sampled high at a ``clk`` edge and no pulse passed in the
-previous cycle, ``axi_clk`` rises at the next ``clk`` edge. The gate's output
+No two consecutive pulses pass, whatever ``clk_half_en`` does. Loading the
+phase during a core reset keeps this true in reset and leaves no unknown state
+after power-up. When ``clk_half_en`` is sampled high at a ``clk`` edge and no
+pulse passed in the previous cycle, ``axi_clk`` rises at the next ``clk``
+edge. The gate's output
 is declared as a clock generated from ``clk`` with twice its period, so the two
 domains are synchronous and their paths are timed without synchronizers.
 
@@ -521,12 +552,13 @@ Each domain has its own active-low reset, asserted asynchronously and
 released through a two-flop reset synchronizer of its own domain (``rst_n``
 on ``clk``, ``axi_rst_n`` on ``axi_clk``). The synchronizer gives an early
 reset, and one more register gives a late reset one cycle after it. The ready
-registers of the domain (``ingp_ready`` and the AXI ready outputs) take the
-early reset, and every other register the late one, so a port stops accepting
-before the logic behind it is reset. The partitions receive the late core
-reset on ``rst_sync_n`` and register it once more before use. Every register
-outside the synchronizers resets synchronously, because ASAP7's scan flops
-have no asynchronous reset.
+registers of the domain (``ingp_ready`` and the AXI ready and valid outputs)
+take the early reset, and every other register the late one, so a port stops
+accepting before the logic behind it is reset. The partitions receive the
+late core reset on ``rst_sync_n`` and register it once more before use.
+Control and output registers outside the synchronizers reset synchronously,
+because ASAP7's scan flops have no asynchronous reset. Wide data registers
+that reach an output only together with a valid bit have no reset.
 
 The minimum length of each reset is 8 ``clk`` cycles. It must cover every
 register that the reset reaches, counted below in ``clk`` edges after the
@@ -546,9 +578,10 @@ assertion.
        which comes at edge 3 at the latest.
      - 3
    * - ``axi_rst_n``
-     - AXI ready registers at the first ``axi_clk`` edge (early reset), at
-       ``clk`` edge 2 at the latest. Other AXI-domain registers at the second
-       ``axi_clk`` edge (late reset), at ``clk`` edge 4 at the latest.
+     - AXI ready and valid output registers at the first ``axi_clk`` edge
+       (early reset), at ``clk`` edge 2 at the latest. Other AXI-domain
+       registers at the second ``axi_clk`` edge (late reset), at ``clk`` edge
+       4 at the latest.
      - 4
 
 The 8 cycles cover both chains, at whatever point of an ``axi_clk`` period the
@@ -561,12 +594,12 @@ Guide, section 6.2, gives the same at the ports.
 - A core reset clears the ingress ports, the flowset pipeline, the allocator
   and its counters, the crossbar and the partitions (queues, transmit, replay
   and pause state, link registers). Packets in flight are lost. The AXI-domain
-  registers keep their values, and ``axi_clk`` keeps running. An access to a
-  core-domain register during the reset, or one in flight when it starts,
-  completes with SLVERR. ``HASH_SEED``, ``ORDERED_VL`` and ``IDLE_GAP`` are
-  copied into the core domain in every cycle of the reset. After the release
-  the table sweep runs for 256 cycles, and an ingress port then discards
-  flits until one arrives with ``first`` set.
+  registers keep their values, and ``axi_clk`` keeps running. Accesses to
+  core-domain registers complete with SLVERR as the Gyre-LTX Interface and
+  Register Guide, section 5.4, states. ``HASH_SEED``, ``ORDERED_VL`` and
+  ``IDLE_GAP`` are copied into the core domain in every cycle of the reset.
+  After the release the table sweep runs for 256 cycles, and an ingress port
+  then discards flits until one arrives with ``first`` set.
 - An AXI reset returns the top registers to their reset values and clears the
   register bus bridge. The core domain runs on, with its configuration copies
   and the link registers unchanged, so an AXI reset never moves a flow. A
@@ -933,17 +966,50 @@ timing ECO to 941.2 ps changes cells on at most 3% of each level's instances.
 8 Sizes
 =======
 
-The cell counts below are the planning estimates. The measured counts are to
-be measured at first synthesis and will replace them. The sign-off limit on
-cells is twice each estimate.
+The planned cell counts below are the estimates from which the floorplan of
+section 6 is derived, and the sign-off limit on cells is twice each estimate.
+The measured figures come from the trial flow run to placement, named the
+trial placement at commit of RTL integration (runs link_trial_placement and
+top_trial_placement of the Gyre-LTX Run Register).
 
-==========================  ==============  ============  =======  ========  =======================
-Level                       Cells, planned  Cell limit    SRAMs    Copies    Cells, measured
-==========================  ==============  ============  =======  ========  =======================
-``gyre_link``               21,000          42,000        7        4         At first synthesis
-``gyre_ltx`` (own logic)    16,000          32,000        4        1         At first synthesis
-Whole block                 100,000                       32                 At first synthesis
-==========================  ==============  ============  =======  ========  =======================
+==========================  ========  ========  =====  ======  ===========  ===========
+Level                       Cells,    Cell      SRAMs  Copies  Cells,       Cells,
+                            planned   limit                    synthesis    placement
+==========================  ========  ========  =====  ======  ===========  ===========
+``gyre_link``               21,000    42,000    7      4       11,380       10,410
+``gyre_ltx`` (own logic)    16,000    32,000    4      1       39,122       41,901
+Whole block                 100,000             32                          about 83,500
+==========================  ========  ========  =====  ======  ===========  ===========
+
+The whole block comes to about 83,500 placed cells (41,901 + 4 x 10,410)
+against about 100,000 planned, because the egress queue needs no linked lists
+(section 2.3.1), which leaves the partition at about half its estimate. The
+top's own logic is above its cell limit of 32,000.
+
+The other figures of the same runs are listed below. Timing is at the slow
+corner with ideal clocks. The figures are estimates, because the SRAMs have
+typical-only views (section 3).
+
+=================================  ==========================  ==============================
+Figure                             ``gyre_link``               ``gyre_ltx``
+=================================  ==========================  ==============================
+Flops                              1,851 (synthesis)           8,347 (placement)
+Clock gates                        43 (synthesis)              46 (placement)
+SLVT share of cells                9.8% (synthesis)            12.5% (placement)
+Other placed instances             1,793 taps, 7 SRAMs
+Die                                90.72 um x 124.2 um         438.4 um x 219.2 um, with an
+                                                               89.6 um north strip
+Utilization at floorplan           53.4%
+WNS at the base period             +108.1 ps at 980 ps         -33.3 ps at 980.4 ps
+                                                               (TNS -83.1 ps)
+WNS at the final period            +85.7 ps at 941 ps          -72.7 ps at 941 ps
+=================================  ==========================  ==============================
+
+The top's worst path runs from the timestamp register through the F2
+decision into the head queue. The partition came out 90.72 um wide rather
+than the 102 um of section 6.1, so the top keeps its 2:1 outline with wider
+margins at the two ends of the row of partitions. The derivations of
+section 6 are kept as first estimates.
 
 ``EGRESS_DEPTH`` is fixed at 128 by the slot loop (section 2.2.4). RTL freeze
 has not yet been declared.
@@ -979,9 +1045,9 @@ credits. The runs are listed below.
        the two windows, computed at 1.0625 GHz, which must be at least 1,088.
        Its activity gives the power figure.
    * - ordered
-     - Ordered flows at the least idle gap, with heads refused by the
-       allocator, a NAK on the old link, and flows of two VLs whose hashes are
-       equal.
+     - Ordered flows at the least effective idle gap of 4, with heads
+       refused by the allocator, a NAK on the old link, and flows of two VLs
+       whose hashes are equal.
    * - fairness
      - Slow credit return, a stream of 2-flit packets against an 8-flit head
        of the same VL and link (the head is granted in the first cycle in
@@ -996,9 +1062,9 @@ credits. The runs are listed below.
        during a replay.
    * - restart
      - Partner reset alone in mid-traffic, a link stop in mid-packet with
-       flits still in the crossbar, ``CTRL.ENABLE`` cleared and set. The
-       partner sends stale credits and acknowledgments while the link is
-       down, and checks its buffer.
+       flits still in the crossbar, ``CTRL.ENABLE`` cleared and set again at
+       once. The partner sends stale credits and acknowledgments while the
+       link is down, and checks its buffer.
    * - core_reset
      - Core reset in each cycle of a packet and of an AXI4-Lite access, in
        mid-traffic, and an access in the first cycle after the reset.
