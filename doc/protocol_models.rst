@@ -302,29 +302,33 @@ Times are wall-clock seconds of the verifier including its liveness check.
 =========================  ==========  =======  ======
 Configuration              States      Time, s  Result
 =========================  ==========  =======  ======
-``link_errors``            2,114,793   29       Pass
-``link_restarts``          7,013,826   85       Pass
-``link_restart_timeout``   4,109,262   46       Pass
-``link_restart_pause``     2,367,269   28       Pass
-``flowset_gap0``           818,799     100      Pass
-``flowset_gap4``           1,082,383   138      Pass
+``link_errors``            2,114,793   43       Pass
+``link_restarts``          7,336,284   113      Pass
+``link_restart_timeout``   3,775,748   61       Pass
+``link_restart_pause``     2,196,287   35       Pass
+``flowset_gap0``           818,799     96       Pass
+``flowset_gap4``           1,082,383   142      Pass
 =========================  ==========  =======  ======
 
-The link model takes 188 s and the flowset model 238 s, each within the
-5-minute limit. Each counterexample run takes one rule out, or changes one
+Every configuration ends within the 5-minute limit, the longest in 142 s, so
+none is split or cut down beyond the sizes of sections 2.4 and 3.4. The whole
+``make -C protocol model`` run, counterexamples included, takes about 9
+minutes. Each counterexample run takes one rule out, or changes one
 latency, and must fail with the property listed below. These runs use one
 thread, so each trace is a shortest one and repeats.
 
 ==============================  ============================================  ===========  ==========================
 Run                             Change                                        States       Fails
 ==============================  ============================================  ===========  ==========================
-``cex_discard_credit``          Tail discarded after a start returns no       471,876      No deadlock
-                                credit
+``cex_no_discard_hold``         ``lnk_active`` not held low for a pending     992          Credit balance (lost)
+                                discard
+``cex_no_cut_fall``             ``lnk_active`` held low for a discard but     1,013        Credit balance (lost)
+                                not dropped at a cut
 ``cex_short_stop``              Level raised before the round trip            24           Messages of the run
-``cex_partner_whole_buffer``    Partner returns its whole buffer at a start   5,558        No overflow
-``cex_free_after_up``           Free reports may arrive after ``cr_up``       3,851,655    No deadlock
+``cex_partner_whole_buffer``    Partner returns its whole buffer at a start   992          Credit balance (beyond)
+``cex_free_after_up``           Free reports may arrive after ``cr_up``       1,508        Credit balance (lost)
 ``cex_no_timeout``              ``ACK_TIMEOUT`` = 0, two corruptions          20,102       No deadlock
-``cex_no_tail_discard``         Tail of a stopped packet kept                 633          Head before tail
+``cex_no_tail_discard``         Tail of a cut packet kept                     632          Head before tail
 ``cex_guard_at_grant``          Guard raised at the grant, idle gap 4         13,458       Order
 ``cex_busy_two_late``           ``cr_vl_busy`` two registers late, gap 4      25,281       Order
 ``cex_ordered_repick``          Refused ordered head picks again, gap 4       22,736       Order
@@ -497,13 +501,14 @@ reach the ring, and the first is sent and held in the partner's buffer.
 ``CTRL.ENABLE`` is cleared, which holds the counter at -1, and set again after
 the round trip while the tail is still in the ring. The tail is discarded
 after the start without a credit. The partner starts with one slot full and
-returns 1 credit, so the counter of VL 1 settles at 1, one below the free
+owes 1 credit, so the counter of VL 1 will settle at 1, one below the free
 buffer, and the balance is 1 against a buffer of 2.
 
 ``cex_no_cut_fall``. As above, but the partner resets alone, so the link stops
 through ``rev_up`` while ``lnk_active`` stays high. The partner comes back
-after the round trip and returns 2 credits, the partition starts with the
-counter at -1, and the tail is discarded after the start without a credit.
+after the round trip with an empty buffer and owes 2 credits, the partition
+starts with the counter at -1, and the tail is discarded after the start
+without a credit.
 
 ``cex_short_stop``. ``CTRL.ENABLE`` is cleared and set before the partner has
 seen ``lnk_active`` low. A credit that the partner returned in the earlier
