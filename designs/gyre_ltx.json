@@ -76,7 +76,8 @@
       "+test=core_reset +seed=7",
       "+test=axi_reset +seed=8",
       "+test=reset_min +seed=9",
-      "+test=regs +seed=10"
+      "+test=regs +seed=10",
+      "+test=protocol +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

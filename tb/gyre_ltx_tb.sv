@@ -188,7 +188,6 @@ module gyre_ltx_tb;
     .axi_rready         (axi_rready),
     .axi_rdata          (axi_rdata),
     .axi_rresp          (axi_rresp)
-
   );
 
   // ==========================================================================
@@ -212,7 +211,6 @@ module gyre_ltx_tb;
   // ==========================================================================
 
   bit   half_now;
-  bit   half_before;
   bit   edge_now;
   bit   edge_before;
 
@@ -300,7 +298,6 @@ module gyre_ltx_tb;
     // axi_clk rises at the end of this cycle when clk_half_en was high last cycle
     edge_before = edge_now;
     edge_now = half_now;
-    half_before = half_now;
     half_now = !half_now;
     clk_half_en = half_now;
 
@@ -559,6 +556,7 @@ module gyre_ltx_tb;
   function automatic void note_write(logic [11:0] address, logic [31:0] value, logic [3:0] strobe);
     logic [31:0] keep;
     int          link;
+    address[1:0] = 2'b00;
     keep = strobe_mask(strobe) & top_write_mask(address);
     case (address)
       ADDR_HASH_SEED:  shadow_hash_seed = (shadow_hash_seed & ~keep) | (value & keep);
@@ -634,6 +632,7 @@ module gyre_ltx_tb;
     int          link;
     logic [31:0] value;
     int          state;
+    address[1:0] = 2'b00;
     if (address_space(address) == SPACE_TOP || address_space(address) == SPACE_TOP_STATUS) begin
       case (address)
         ADDR_ID:         return ID_VALUE;
@@ -1022,7 +1021,7 @@ module gyre_ltx_tb;
     int packet;
     int link;
     int delay;
-    int earlier [PORTS];
+    int start_count [PORTS];
     int start;
     int served [PORTS];
     int total;
@@ -1075,11 +1074,11 @@ module gyre_ltx_tb;
       ingress[p].idle_permille = 0;
     end
     run(200);
-    for (int p = 0; p < PORTS; p++) earlier[p] = board.link_packets[0][p];
+    for (int p = 0; p < PORTS; p++) start_count[p] = board.link_packets[0][p];
     run(1200);
     total = 0;
     for (int p = 0; p < PORTS; p++) begin
-      served[p] = board.link_packets[0][p] - earlier[p];
+      served[p] = board.link_packets[0][p] - start_count[p];
       total += served[p];
     end
     $display("fairness: packets served %0d %0d %0d %0d", served[0], served[1], served[2], served[3]);
@@ -1192,7 +1191,7 @@ module gyre_ltx_tb;
       write_register(link_address(k, LINK_ACK_TIMEOUT), 32'd0);
       partner[k].ack_hold = 1;
     end
-    traffic(1, 8'hFF, 2, 8, 0, 0);
+    traffic(1, 8'hF0, 2, 8, 0, 0);
     start = cycle;
     do begin
       step();
@@ -1270,7 +1269,7 @@ module gyre_ltx_tb;
     logic [7:0]  mask;
     logic [15:0] quanta;
     int          start;
-    int          earlier;
+    int          missing;
 
     bring_up();
     for (int k = 0; k < LINKS; k++) begin
@@ -1331,8 +1330,8 @@ module gyre_ltx_tb;
         partner[k].request_pause(8'(1 << vl), 16'hFFFF);
       end
       run(PAUSE_MARGIN + 2);
-      earlier = 0;
-      for (int k = 0; k < LINKS; k++) earlier += partner[k].packet_starts[vl];
+      missing = 0;
+      for (int k = 0; k < LINKS; k++) missing += partner[k].packet_starts[vl];
       for (int i = 0; i < 3; i++) begin
         void'(queue_packet(round, 3'(vl), 4, 57'(random.next())));
       end
@@ -1342,9 +1341,9 @@ module gyre_ltx_tb;
       end
       start = cycle;
       run(quanta == 0 ? 60 : 2 * 60 + 60);
-      for (int k = 0; k < LINKS; k++) earlier -= partner[k].packet_starts[vl];
-      if (earlier != -3) begin
-        bench_error($sformatf("vl %0d sent %0d of 3 packets after its pause ended", vl, -earlier));
+      for (int k = 0; k < LINKS; k++) missing -= partner[k].packet_starts[vl];
+      if (missing != -3) begin
+        bench_error($sformatf("vl %0d sent %0d of 3 packets after its pause ended", vl, -missing));
       end
       wait_settled();
     end
@@ -1780,7 +1779,7 @@ module gyre_ltx_tb;
     int          id_write;
     int          id_read;
     int          start;
-    int          earlier;
+    int          clear_window;
     int          at_accept;
     int          at_done;
     int          total;
@@ -1819,6 +1818,13 @@ module gyre_ltx_tb;
       expect_register(link_address(k, 8'h40), 32'd0);
     end
     check_all_links();
+
+    // Address bits [1:0] are ignored
+    expect_register(ADDR_ID | 12'h3, ID_VALUE);
+    value = 32'(random.next());
+    write_register(ADDR_HASH_SEED | 12'h1, value);
+    expect_register(ADDR_HASH_SEED | 12'h2, value);
+    expect_register(link_address(random.below(LINKS), LINK_ACK_TIMEOUT) | 12'h3, 32'h0000_0400);
 
     // Unmapped addresses
     unmapped[0] = 12'h500;
@@ -1916,16 +1922,16 @@ module gyre_ltx_tb;
       end else begin
         partner[link].expect_ignored -= at_accept;
       end
-      earlier = at_done - at_accept;
+      clear_window = at_done - at_accept;
       run(50);
       traffic(0);
       for (int k = 0; k < LINKS; k++) partner[k].bad_ack_permille = 0;
       wait_settled();
       read_register(address, data);
       total = i < LINKS ? partner[link].expect_tx : partner[link].expect_ignored;
-      if (int'(data) > total + 4 || int'(data) < total - earlier - 4) begin
+      if (int'(data) > total + 4 || int'(data) < total - clear_window - 4) begin
         bench_error($sformatf("counter %h reads %0d after a clear, expected %0d to %0d", address, data,
-                              total - earlier - 4, total + 4));
+                              total - clear_window - 4, total + 4));
       end
       if (i < LINKS) begin
         partner[link].expect_tx = int'(data);
@@ -2194,7 +2200,6 @@ module gyre_ltx_tb;
     cycle = 0;
     error_count = 0;
     half_now = 0;
-    half_before = 0;
     edge_now = 0;
     edge_before = 0;
     core_reset_from = 0;

@@ -322,7 +322,7 @@ package ltx_partner_pkg;
       end else if (!ack_hold && expected > acked_total && random.chance(ack_permille)) begin
         send_ack(expected, 0);
       end else if (!ack_hold && acked_total > 0 && random.chance(duplicate_ack_permille)) begin
-        send_ack(acked_total, random.chance(0));
+        send_ack(acked_total, 0);
       end
 
       if (pause_pending) begin

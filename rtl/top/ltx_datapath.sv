@@ -201,7 +201,7 @@ module ltx_datapath (
       .enqueue_ordered (f2_ordered[p]),
       .granted         (port_granted[p]),
       .refused         (port_refused[p]),
-      .head_present    (head_present[p]),
+      .head_present    (admit[p]),
       .pick_link       (assign_link[p]),
       .request         (request[p]),
       .repick          (repick[p]),
@@ -213,10 +213,12 @@ module ltx_datapath (
       .entry_length    (queue_length[p])
     );
 
-    // The port's one ranking per cycle serves a new head first. Only an
-    // unordered head, or a refused one, goes on to the joint assignment.
-    assign rank_vl_select[p] = head_present[p] ? head_vl_select[p] : front_vl_select[p];
-    assign rank_exclude[p]   = head_present[p] ? 4'd0 : (4'd1 << queue_link[p][0]);
+    // The port's one ranking per cycle serves a head that is admitted in
+    // this cycle first. Only an unordered head, or a refused one, goes on to
+    // the joint assignment. A head that waits at the pins leaves the ranking
+    // to a refused head, or a port whose queue is full would never re-pick.
+    assign rank_vl_select[p] = admit[p] ? head_vl_select[p] : front_vl_select[p];
+    assign rank_exclude[p]   = admit[p] ? 4'd0 : (4'd1 << queue_link[p][0]);
     assign rank_take[p]      = (admit[p] & ~ordered_vl[head_hdr[p][2:0]]) | repick[p];
 
   end
