@@ -393,7 +393,8 @@ Reset          Minimum length         Effect
                                       are lost. ``ingp_ready`` falls at the first edge and
                                       stays low until the table sweep ends, 256 cycles after
                                       release. ``lnkk_active`` and ``lnkk_valid`` are low
-                                      over the same time. AXI-domain registers keep their
+                                      from the third edge, after the partition's own reset
+                                      register, until the sweep ends. AXI-domain registers keep their
                                       values. Accesses to core-domain registers complete
                                       with SLVERR (section 5.4).
 ``axi_rst_n``  8 ``clk`` cycles       Returns the top registers to their reset values and

@@ -969,19 +969,19 @@ timing ECO to 941.2 ps changes cells on at most 3% of each level's instances.
 The planned cell counts below are the estimates from which the floorplan of
 section 6 is derived, and the sign-off limit on cells is twice each estimate.
 The measured figures come from the trial flow run to placement, named the
-trial placement at commit of RTL integration (runs link_trial_placement and
-top_trial_placement of the Gyre-LTX Run Register).
+trial placement (runs link_trial_placement and top_trial_placement_2 of the
+Gyre-LTX Run Register).
 
 ==========================  ========  ========  =====  ======  ===========  ===========
 Level                       Cells,    Cell      SRAMs  Copies  Cells,       Cells,
                             planned   limit                    synthesis    placement
 ==========================  ========  ========  =====  ======  ===========  ===========
 ``gyre_link``               21,000    42,000    7      4       11,380       10,410
-``gyre_ltx`` (own logic)    16,000    32,000    4      1       39,122       41,901
-Whole block                 100,000             32                          about 83,500
+``gyre_ltx`` (own logic)    16,000    32,000    4      1       40,205       42,518
+Whole block                 100,000             32                          about 84,200
 ==========================  ========  ========  =====  ======  ===========  ===========
 
-The whole block comes to about 83,500 placed cells (41,901 + 4 x 10,410)
+The whole block comes to about 84,200 placed cells (42,518 + 4 x 10,410)
 against about 100,000 planned, because the egress queue needs no linked lists
 (section 2.3.1), which leaves the partition at about half its estimate. The
 top's own logic is above its cell limit of 32,000.
@@ -993,20 +993,21 @@ typical-only views (section 3).
 =================================  ==========================  ==============================
 Figure                             ``gyre_link``               ``gyre_ltx``
 =================================  ==========================  ==============================
-Flops                              1,851 (synthesis)           8,347 (placement)
+Flops                              1,851 (synthesis)           8,428 (placement)
 Clock gates                        43 (synthesis)              46 (placement)
 SLVT share of cells                9.8% (synthesis)            12.5% (placement)
 Other placed instances             1,793 taps, 7 SRAMs
 Die                                90.72 um x 124.2 um         438.4 um x 219.2 um, with an
                                                                89.6 um north strip
 Utilization at floorplan           53.4%
-WNS at the base period             +108.1 ps at 980 ps         -33.3 ps at 980.4 ps
-                                                               (TNS -83.1 ps)
-WNS at the final period            +85.7 ps at 941 ps          -72.7 ps at 941 ps
+WNS at the base period             +108.1 ps at 980 ps         +35.9 ps at 980.4 ps
+WNS at the final period            +85.7 ps at 941 ps          -3.5 ps at 941 ps
 =================================  ==========================  ==============================
 
-The top's worst path runs from the timestamp register through the F2
-decision into the head queue. The partition came out 90.72 um wide rather
+The top's worst path runs from the core copy of ``IDLE_GAP`` to the age
+window register. Each port keeps its own timestamp beside its flowset logic,
+because a shared one fanned out across the strip cost a third of the F2
+stage. The partition came out 90.72 um wide rather
 than the 102 um of section 6.1, so the top keeps its 2:1 outline with wider
 margins at the two ends of the row of partitions. The derivations of
 section 6 are kept as first estimates.

@@ -18,6 +18,7 @@ link_trial_placement        gyre_link   place      +108.1      0           n/r  
 top_strip_height            gyre_ltx    groute     n/r         n/r         n/r     0 (80 um  n/r    see record
                                                                                    and up)
 top_trial_placement         gyre_ltx    place      -33.3       -83.1       n/r     n/r       n/r    96,097 die
+top_trial_placement_2       gyre_ltx    place      +35.9       0           n/r     n/r       n/r    96,097 die
 ==========================  ==========  =========  ==========  ==========  ======  ========  =====  ============
 
 ``n/r`` means not reached. The die areas are 90.72 x 124.2 um for the

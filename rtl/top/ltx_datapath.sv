@@ -30,24 +30,15 @@ module ltx_datapath (
 );
 
   // ==========================================================================
-  // Timestamp, idle gap and table sweep
+  // Idle gap and table sweep
   // ==========================================================================
 
   localparam logic [12:0] IDLE_GAP_MINIMUM = 13'd4;
 
-  logic [12:0] now_q;
   logic [12:0] idle_gap_effective;
   logic [7:0]  sweep_row_q;
 
   assign idle_gap_effective = (idle_gap < IDLE_GAP_MINIMUM) ? IDLE_GAP_MINIMUM : idle_gap;
-
-  // Age window [now - gap, now] of the next cycle, for heads entering F2.
-  // It is registered one cycle ahead, so F1 only copies it.
-  logic [12:0] window_low;
-  logic        window_wraps;
-  logic [12:0] window_end;
-
-  assign window_end = now_q + 13'd2;
 
   // Hash seed folded like a flow key
   logic [62:0] seed_key;
@@ -64,15 +55,9 @@ module ltx_datapath (
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      now_q        <= 13'd0;
-      window_low   <= 13'd1 - idle_gap_effective;
-      window_wraps <= (13'd1 < idle_gap_effective);
       sweep_busy   <= 1'b1;
       sweep_row_q  <= 8'd0;
     end else begin
-      now_q        <= now_q + 13'd1;
-      window_low   <= window_end - idle_gap_effective;
-      window_wraps <= (window_end < idle_gap_effective);
       if (sweep_busy) begin
         sweep_row_q <= sweep_row_q + 8'd1;
         if (sweep_row_q == 8'd255) begin
@@ -87,7 +72,6 @@ module ltx_datapath (
   // ==========================================================================
 
   // Ingress
-  logic [3:0]            head_present;
   logic [3:0][63:0]      head_hdr;
   logic [3:0][7:0]       head_vl_select;
   logic [3:0]            admit;
@@ -138,6 +122,39 @@ module ltx_datapath (
   logic [3:0][7:0]       last_grant_vl;
 
   // ==========================================================================
+  // Timestamp and age window of each port
+  // ==========================================================================
+
+  // Each port keeps its own timestamp beside its flowset logic, because one
+  // shared counter fanned out across the strip took a third of the F2 stage.
+  // A port's table holds only its own times, so the copies start at
+  // different values, which also keeps synthesis from merging them.
+  logic [3:0][12:0] now_q;
+  logic [3:0][12:0] window_low;
+  logic [3:0]       window_wraps;
+  logic [3:0][12:0] window_end;
+
+  for (genvar p = 0; p < 4; p++) begin : g_time
+
+    // Age window [now - gap, now] of the next cycle, for heads entering F2.
+    // It is registered one cycle ahead, so F1 only copies it.
+    assign window_end[p] = now_q[p] + 13'd2;
+
+    always_ff @(posedge clk) begin
+      if (!rst_core_n) begin
+        now_q[p]        <= 13'(p);
+        window_low[p]   <= 13'(p + 1) - idle_gap_effective;
+        window_wraps[p] <= (13'(p + 1) < idle_gap_effective);
+      end else begin
+        now_q[p]        <= now_q[p] + 13'd1;
+        window_low[p]   <= window_end[p] - idle_gap_effective;
+        window_wraps[p] <= (window_end[p] < idle_gap_effective);
+      end
+    end
+
+  end
+
+  // ==========================================================================
   // Ports
   // ==========================================================================
 
@@ -154,7 +171,6 @@ module ltx_datapath (
       .ing_first      (ing_first[p]),
       .ing_last       (ing_last[p]),
       .ing_hdr        (ing_hdr[p]),
-      .head_present   (head_present[p]),
       .head_hdr       (head_hdr[p]),
       .head_vl_select (head_vl_select[p]),
       .admit_ready    (admit_ready[p]),
@@ -172,9 +188,9 @@ module ltx_datapath (
       .rst_core_n         (rst_core_n),
       .seed_hash          (seed_hash),
       .ordered_vl         (ordered_vl),
-      .now                (now_q),
-      .window_low         (window_low),
-      .window_wraps       (window_wraps),
+      .now                (now_q[p]),
+      .window_low         (window_low[p]),
+      .window_wraps       (window_wraps[p]),
       .sweep_busy         (sweep_busy),
       .sweep_row          (sweep_row_q),
       .head_hdr           (head_hdr[p]),

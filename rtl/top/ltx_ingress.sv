@@ -17,7 +17,6 @@ module ltx_ingress (
   input  logic [63:0]  ing_hdr,
 
   // Head to the flowset pipeline
-  output logic         head_present,
   output logic [63:0]  head_hdr,
   output logic [7:0]   head_vl_select,
   input  logic         admit_ready,
@@ -70,8 +69,7 @@ module ltx_ingress (
 
   assign admit = pin_valid_q & pin_first_q & fifo_space & admit_ready;
 
-  assign head_present = pin_valid_q & pin_first_q;
-  assign head_hdr     = pin_hdr_q;
+  assign head_hdr = pin_hdr_q;
 
   // The head's VL one-hot drives the link ranking's VL multiplexers
   assign head_vl_select = pin_vl_select_q;

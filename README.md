@@ -25,15 +25,15 @@ SRAM views, so every slack is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 980.4 ps (1.02 GHz) | WNS >= 0 at sign-off | gyre_link +108.1 ps, gyre_ltx -33.3 ps at placement | link_trial_placement, top_trial_placement |
-| Setup at 941 ps (1.0625 GHz, by ECO) | WNS >= 0 after ECO | gyre_link +85.7 ps, gyre_ltx -72.7 ps at placement | same |
-| Throughput, four links | 1,088 Gb/s | see `tb/pending` and the bench record | bench run workload |
+| Setup at 980.4 ps (1.02 GHz) | WNS >= 0 at sign-off | gyre_link +108.1 ps, gyre_ltx +35.9 ps at placement | link_trial_placement, top_trial_placement_2 |
+| Setup at 941 ps (1.0625 GHz, by ECO) | WNS >= 0 after ECO | gyre_link +85.7 ps, gyre_ltx -3.5 ps at placement | same |
+| Throughput, four links | 1,088 Gb/s | 935.2 Gb/s (mixed-length unordered part); 1,088.2 with one VL of 8-flit packets per link and another VL paused | bench run workload |
 | SLVT share | at most 25% of cells | gyre_link 6.0%, gyre_ltx 12.5% after placement | same |
 | Partition starting utilization | 54% | 53.4% at floorplan | link_trial_placement |
 | Channels between partitions | at most 12 um | 7.99 to 8.04 um | top_trial_placement |
 | Outline | about 2:1 | 438.4 x 219.2 um, 2.00:1 | top_trial_placement |
 | M7 reserved for the network spine | one third of the tracks | 2,323 of 6,850 (33.9%) | top_trial_placement |
-| Cells | about 100,000 | 83,541 placed (41,901 top, 10,410 per partition) | both trial placements |
+| Cells | about 100,000 | 84,158 placed (42,518 top, 10,410 per partition) | both trial placements |
 | SRAMs | 32 | 32 (4 in the top, 7 per partition) | both trial placements |
 | Credit return | within 5 cycles of the partition's pins | 4 cycles by construction | Gyre-LTX Specification, section 2.3 |
 | Hold at FF, IR drop, DRC, LVS | per the specification | not run | |
@@ -79,12 +79,12 @@ when the content of its inputs changes), `make link-check`, `make top-check`,
 ## Status
 
 Closed: specification, interface guide and review table; protocol models;
-RTL of both levels at full size; testbench with ten runs; constraints for both
+RTL of both levels at full size; testbench with eleven runs, ten of which pass; constraints for both
 modes; synthesis, scan insertion and placement of both levels on designed
 floorplans; early sign-off of both levels.
 
-Open: the bench misses listed in `tb/pending`; the throughput goal; timing of
-the top at 941 ps (-72.7 ps at placement); clock trees, routing, GDS, views
+Open: the fairness run and the throughput goal, listed in `signoff/pending`; timing of
+the top at 941 ps (-3.5 ps at placement); clock trees, routing, GDS, views
 from routed databases, the full sign-off in both modes, coverage, mutants,
 flat timing, the scan shift simulation and the four-state simulation; RTL
 freeze and the timing ECO. The floorplan check was shown to fail on a bad
