@@ -18,8 +18,8 @@ the ECO to 1.0625 GHz have not been run yet.
 
 ## Targets and results
 
-The figures come from commit-level runs of this repository, named in the
-last column and recorded in `runs/`. Timing is at the slow corner with 5%
+The figures come from runs of commit 955aea6, named in the last column and
+recorded in `runs/`; the bench figures are from `make ci` at that commit. Timing is at the slow corner with 5%
 OCV, ideal clocks and placement-estimated wires, and rests on typical-only
 SRAM views, so every slack is an estimate.
 
