@@ -51,6 +51,15 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Register arrays
+# read_slang makes a memory of every unpacked array.  The memory pass of
+# synth would share its write ports across neighbouring words and widen it
+# to rows of four, so the flops were named by row (timer[0][67] for
+# timer[3][16]).  Each array is mapped to flops here, word by word under its
+# RTL name.  The SRAMs are macro instances and are not touched.
+memory_collect
+memory_map
+
 # ============================================================================
 # Coarse and fine synthesis
 # ============================================================================
