@@ -237,3 +237,62 @@ the synthesis script is to keep register arrays out of memory inference.
 DRC found no violation beyond the stock markers (16,465), LVS passed, and
 coverage (100% of lines and branches) and mutants (28 of 30, and 20 of 20 in
 control logic) passed on the partition's RTL.
+
+8 Fourth run: register arrays and macro clock buffers (link_route_4)
+====================================================================
+
+The fourth run has two flow changes, both against the misses of section 7,
+and the RTL of commit ``cbbf34f`` unchanged:
+
+- Synthesis (``flow/scripts/synth.tcl``) maps every register array to flops
+  with ``memory_collect`` and ``memory_map`` before ``synth``. The synthesis
+  log of run link_route_3 shows the cause of the ``rtl`` miss: Yosys's memory
+  pass shared the write ports of neighbouring words and widened seven arrays
+  by four (``Widening base width of memory u_pause.timer ... by factor 4``,
+  likewise ``u_window.newest_seq``, ``u_scheduler.queued`` and
+  ``u_scheduler.read_position``), so the netlist named ``timer[3][16]`` as
+  ``timer[0][67]``. The egress SRAM read enables followed from the same
+  naming: Yosys merges the scheduler's ``read_enable`` register with
+  ``u_transmit.request_new`` (both register ``issue_new``), whose inputs
+  come from the misnamed scheduler arrays.
+- The clock tree (``flow/scripts/cts.tcl``) gives each SRAM a clock buffer
+  of its own, 2 um outside the macro edge nearest its clock pins, fed from
+  the net above a register leaf of the right latency. In link_route_3 the
+  SRAM pins were joined to register leaves directly: leaf
+  ``clknet_leaf_36_clk_regs`` drove five ``u_xb_input`` flops, the
+  ``u_transmit`` control SRAM 30 um away and both clock pins of egress
+  slice 3, and its edge reached 75.2 ps at TT.
+
+It ran from synthesis to the views with 4 threads (``make link-handoff
+THREADS=4``, detailed routing 53 minutes on a loaded machine), and the full
+sign-off with ``signoff run signoff/gyre_link.toml -j 4 --record``::
+
+    SIGNOFF PASS gyre_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+=============================  =================  =================
+Figure                         link_route_3       link_route_4
+=============================  =================  =================
+Synthesis cells                11,380             11,324
+Setup, func, SS                +63.5 ps           +46.9 ps
+Hold, func, FF                 +12.0 ps           +4.6 ps
+Clock slew at TT, worst pin    75.2 ps (6 pins)   23.0 ps (none over)
+Clock latency, mean at SS      246.6 ps           247.1 ps
+Static IR drop, worst rail     0.58%              0.47%
+Placed cells (no taps, fill)   14,014             13,655
+SLVT share                     4.5%               3.2%
+Utilization                    57%                57.5%
+Power, workload at TT          62.8 mW            62.7 mW
+Router's markers, last pass    0                  0 (3,326 after the first)
+rtl                            214 registers and  pass; 32 CRC bits rest
+                               4 SRAM inputs      on 64 random runs of
+                               differ             20,000 cycles
+Sign-off checks passed         26 and 2 failing   28, none failing
+=============================  =================  =================
+
+Setup fell by 16.6 ps. The worst placed path moved to the acknowledgment
+window compare (``u_reverse_input.ack_seq`` to ``u_window.replay_pointer``),
+which holds no array; its mapping changed with the rest of the netlist, which
+was not examined further. Hold at FF fell to +4.6 ps; that path was not
+examined, and flat timing has not run on this run's views. The figures are sign-off's, at 980 ps on extracted
+parasitics; every figure on an SRAM path rests on the typical-only views and
+is an estimate. The layout picture is ``pictures/link_route_4.png``.

@@ -22,6 +22,7 @@ top_trial_placement_2       gyre_ltx    place      +35.9       0           n/r  
 link_route                  gyre_link   final      +62.0       0           +5.7    0         0       11,268 die
 link_route_2                gyre_link   groute     +22.0       0           +20.3   0         n/r     11,268 die
 link_route_3                gyre_link   sign-off   +63.5       0           +12.0   0         0       11,402 die
+link_route_4                gyre_link   sign-off   +46.9       0           +4.6    0         0       11,268 die
 top_route                   gyre_ltx    groute     -44.5       -177.2      -82.5   0         23,862  96,097 die
 top_route_2                 gyre_ltx    groute     -106.3      -819.3      -70.6   0         n/r     96,097 die
 ==========================  ==========  =========  ==========  ==========  ======  ========  ======  ============
@@ -31,6 +32,6 @@ hold at the fast corner on extracted parasitics with the clock tree built,
 and the DRC column counts the router's own markers (for top_route, after the
 first pass of detailed routing, which was stopped). The die areas are
 90.72 x 124.2 um for the partition and 438.4 x 219.2 um for the top. The
-records are in this folder under the run names; link_route_2 and
-link_route_3 are sections of link_route.rst, and top_route_2 of
+records are in this folder under the run names; link_route_2 to
+link_route_4 are sections of link_route.rst, and top_route_2 of
 top_route.rst.
