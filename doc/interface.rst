@@ -366,6 +366,10 @@ same cycle, the write goes first. Responses are OKAY, SLVERR or DECERR:
 - an access to an address of 0x500 or above completes with DECERR.
 
 Read data is zero with SLVERR and DECERR. Address bits [1:0] are ignored.
+``axi_rdata`` and ``axi_rresp`` hold the last read response while
+``axi_rvalid`` is low, ``axi_bresp`` holds the last write response while
+``axi_bvalid`` is low, and all three are zero from the second ``axi_clk``
+edge of an AXI reset until the next response.
 
 6 Clocks and Resets
 ===================

@@ -1140,7 +1140,9 @@ packets, except in the measuring windows of the workload. For ordered VLs the
 scoreboard checks that no packet of a flow is sent on a link while an earlier
 packet of that flow is unacknowledged on another link. Each partner model
 checks that it never receives more flits of a VL than it has returned
-credits. The runs are listed below.
+credits. The AXI4-Lite master checks that the response outputs hold their
+values between responses and are zero in an AXI reset. The runs are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1191,6 +1193,24 @@ credits. The runs are listed below.
      - Every register's reset value and access, byte strobes, DECERR, a
        counter cleared in the cycle of an event, and configuration that takes
        effect at the next core reset.
+   * - protocol
+     - The counterexamples of the protocol models: link stops at each flit of
+       a packet, with its tail in the egress queue or held at the port,
+       ``CTRL.ENABLE`` cleared and set at once while credits of the earlier
+       run are still on their way, a partner that keeps undrained flits
+       across a stop, ``ACK_TIMEOUT`` = 0 with NAKs, ordered heads refused
+       for longer than the least idle gap, and a ``valid`` gap before a last
+       flit.
+   * - counters
+     - Traffic with NAKs, then a NAK in every cycle on every link while no
+       flit is unacknowledged, 2\ :sup:`21` plus up to 255 of them, so that
+       ``NAKS`` carries into bit 21 and must read back exactly. Each link
+       must stay active and send nothing during this flood of about 2.1
+       million cycles. The partner and ingress models stand still meanwhile,
+       to keep the simulation time down. Traffic with NAKs follows. The run
+       is too long for gate-level simulation, which repeats every run of the
+       bench, so it stands as a separate bench entry in each sign-off
+       configuration and serves the coverage and mutant checks only.
 
 9.2 Protocol models
 -------------------

@@ -115,6 +115,22 @@ name       = ["*"]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
 
+# NAKS past bit 21. A 2^21-event counter needs a run of 2.1 million cycles,
+# too long for the bench that gate-level simulation repeats, so the run
+# stands here with the same bench of the top.
+
+[[extra_bench]]
+top      = "gyre_ltx_tb"
+files    = ["rtl/common/clock_gate.sv", "rtl/common/reset_sync.sv", "rtl/common/ram_flowset.sv",
+            "rtl/top/ltx_alloc.sv", "rtl/top/ltx_axi_slave.sv", "rtl/top/ltx_bridge.sv",
+            "rtl/top/ltx_clocking.sv", "rtl/top/ltx_crossbar.sv", "rtl/top/ltx_datapath.sv",
+            "rtl/top/ltx_flowset.sv", "rtl/top/ltx_guard.sv", "rtl/top/ltx_head_queue.sv",
+            "rtl/top/ltx_ingress.sv", "rtl/top/ltx_pick.sv", "rtl/top/ltx_regs.sv", "rtl/top/gyre_ltx.sv",
+            "models/fakeram_256x64.v",
+            "tb/ltx_ref_pkg.sv", "tb/ltx_scoreboard.sv", "tb/ltx_partner.sv", "tb/ltx_ingress.sv",
+            "tb/ltx_axi_master.sv", "tb/gyre_ltx_tb.sv"]
+plusargs = ["+test=counters +seed=12"]
+
 # Faults of the project's own scripts
 
 [[fault]]

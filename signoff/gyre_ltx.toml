@@ -108,6 +108,16 @@ from   = ["axi_rst_n"]
 modes  = ["shift"]
 reason = "the reset synchronizers stay out of the scan chains, so shift mode sees the same two-stage release"
 
+# NAKS past bit 21. A 2^21-event counter needs a run of 2.1 million cycles,
+# too long for the bench that gate-level simulation repeats, so the run
+# stands here with the same bench.
+
+[[extra_bench]]
+top      = "gyre_ltx_tb"
+files    = ["tb/ltx_ref_pkg.sv", "tb/ltx_scoreboard.sv", "tb/ltx_partner.sv", "tb/ltx_ingress.sv",
+            "tb/ltx_axi_master.sv", "tb/gyre_ltx_tb.sv"]
+plusargs = ["+test=counters +seed=12"]
+
 # Code that no input reaches
 
 [[coverage.exclude]]

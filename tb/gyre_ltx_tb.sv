@@ -291,15 +291,19 @@ module gyre_ltx_tb;
     end
   endtask
 
-  function automatic void drive_phase();
-    logic core_next;
-    logic axi_next;
-
-    // axi_clk rises at the end of this cycle when clk_half_en was high last cycle
+  // axi_clk rises at the end of this cycle when clk_half_en was high last cycle
+  function automatic void advance_phase();
     edge_before = edge_now;
     edge_now = half_now;
     half_now = !half_now;
     clk_half_en = half_now;
+  endfunction
+
+  function automatic void drive_phase();
+    logic core_next;
+    logic axi_next;
+
+    advance_phase();
 
     // Core reset
     core_next = !(int'(cycle) >= core_reset_from && int'(cycle) < core_reset_to);
@@ -477,6 +481,12 @@ module gyre_ltx_tb;
       if (axi_edges_in_reset >= 1 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
                                       axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
         bench_error("axi ready or valid high during the AXI reset");
+      end
+
+      // Response registers take the later synchronized reset, one axi_clk edge after the handshake outputs
+      if (axi_edges_in_reset >= 2 && (axi_rdata !== 32'd0 || axi_rresp !== 2'd0 || axi_bresp !== 2'd0)) begin
+        bench_error($sformatf("axi rdata %h rresp %0d bresp %0d not zero during the AXI reset", axi_rdata, axi_rresp,
+                              axi_bresp));
       end
       if (edge_now) begin
         axi_edges_in_reset++;
@@ -728,6 +738,22 @@ module gyre_ltx_tb;
       ingress[p].idle_permille = idle_permille;
     end
   endfunction
+
+  // Traffic on every port while every partner NAKs at random
+  task automatic traffic_with_naks(int cycles, int nak_permille, int replay_permille, int idle_permille);
+    for (int k = 0; k < LINKS; k++) begin
+      partner[k].nak_permille = nak_permille;
+      partner[k].nak_replay_permille = replay_permille;
+      partner[k].ack_permille = 500;
+    end
+    traffic(1, 8'hFF, 2, 8, 100, idle_permille);
+    run(cycles);
+    for (int k = 0; k < LINKS; k++) begin
+      partner[k].nak_permille = 0;
+      partner[k].nak_replay_permille = 0;
+    end
+    traffic(0);
+  endtask
 
   function automatic bit all_settled();
     for (int p = 0; p < PORTS; p++) begin
@@ -1266,18 +1292,7 @@ module gyre_ltx_tb;
     bring_up();
 
     // NAKs, and NAKs during replays
-    for (int k = 0; k < LINKS; k++) begin
-      partner[k].nak_permille = 15;
-      partner[k].nak_replay_permille = 300;
-      partner[k].ack_permille = 500;
-    end
-    traffic(1, 8'hFF, 2, 8, 100, 0);
-    run(1500);
-    for (int k = 0; k < LINKS; k++) begin
-      partner[k].nak_permille = 0;
-      partner[k].nak_replay_permille = 0;
-    end
-    traffic(0);
+    traffic_with_naks(1500, 15, 300, 0);
     wait_settled();
     check_all_links();
 
@@ -2414,6 +2429,76 @@ module gyre_ltx_tb;
   endtask
 
   // ==========================================================================
+  // Run: counters
+  // ==========================================================================
+
+  // Every link takes a NAK of nothing new in each of count cycles. The models
+  // stand still meanwhile and the pins are driven here, which cuts the
+  // simulation time of a flood past 2^21 by about a third.
+  task automatic nak_flood(int count);
+    logic [11:0] newest [LINKS];
+
+    for (int k = 0; k < LINKS; k++) begin
+      if (!partner[k].running() || partner[k].unacked() != 0 || partner[k].directed_seq.size() != 0) begin
+        bench_error($sformatf("link %0d not quiet ahead of the NAK flood", k));
+        end_run();
+      end
+      newest[k] = 12'(seq_of(partner[k].acked_total - 1 + SEQ_SIZE));
+    end
+    watchdog_cycles += count;
+
+    running_cycles = 0;
+    repeat (count) begin
+      @(negedge clk);
+      cycle++;
+      advance_phase();
+      for (int k = 0; k < LINKS; k++) begin
+        rev_credit[k] = 8'd0;
+        rev_ack_valid[k] = 1;
+        rev_ack_seq[k] = newest[k];
+        rev_nak[k] = 1;
+        rev_pause_valid[k] = 0;
+        if (lnk_active[k] !== 1'b1 || lnk_valid[k] !== 1'b0) begin
+          bench_error($sformatf("link %0d: active %b valid %b under NAKs with no flit unacknowledged", k,
+                                lnk_active[k], lnk_valid[k]));
+        end
+      end
+      if (error_count > 0) begin
+        end_run();
+      end
+    end
+    @(posedge clk);
+    running_cycles = 1;
+
+    for (int k = 0; k < LINKS; k++) begin
+      partner[k].expect_naks += count;
+      partner[k].naks_sent += count;
+    end
+  endtask
+
+  task automatic test_counters();
+    int flood;
+
+    bring_up();
+
+    // NAKs and replays with traffic first, so the flood adds to a count
+    traffic_with_naks(600, 10, 200, 50);
+    wait_settled();
+    check_all_links();
+
+    // NAKS carries into bit 21 and reads back exactly
+    flood = (1 << 21) + random.range(1, 255);
+    nak_flood(flood);
+    run(ACK_MARGIN);
+    check_all_links();
+
+    // The links still send and replay after the flood
+    traffic_with_naks(400, 10, 200, 50);
+    wait_settled();
+    check_all_links();
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -2532,6 +2617,7 @@ module gyre_ltx_tb;
       "reset_min":  test_reset_min();
       "regs":       test_regs();
       "protocol":   test_protocol();
+      "counters":   test_counters();
       default:      bench_error($sformatf("unknown test %s", test_name));
     endcase
     if (board.outstanding() != 0) begin

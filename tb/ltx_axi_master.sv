@@ -246,6 +246,18 @@ package ltx_axi_pkg;
            (rvalid && rdata !== seen_rdata))) begin
         bench_error("axi: outputs changed at a clk edge without an axi_clk edge");
       end
+
+      // Between responses the last response stays on the pins
+      if (seen_known && !in_reset) begin
+        if (bvalid !== 1'b1 && bresp !== seen_bresp) begin
+          bench_error($sformatf("axi: bresp changed from %0d to %0d while bvalid was low", seen_bresp, bresp));
+        end
+        if (rvalid !== 1'b1 && (rdata !== seen_rdata || rresp !== seen_rresp)) begin
+          bench_error($sformatf("axi: rdata %h rresp %0d changed to %h %0d while rvalid was low", seen_rdata,
+                                seen_rresp, rdata, rresp));
+        end
+      end
+
       seen_awready = awready;
       seen_wready = wready;
       seen_bvalid = bvalid;
