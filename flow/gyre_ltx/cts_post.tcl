@@ -1,13 +1,14 @@
 # ============================================================================
-# cts_post.tcl  axi_clk branch and partition clock pins on the top's tree
+# cts_post.tcl  Clock pins of the top, and the delay ahead of its register tree
 # ============================================================================
 
 # The tree builder balances the axi_clk gate's branch with a chain of delay
 # buffers in front of the gate, which clocked the AXI4-Lite registers about
 # 470 ps after the core registers.  The gate is moved up the tree instead,
-# so that its registers are clocked with the core's.  Each partition's clock
-# pin then joins the net that is reached as early as the partition's own
-# insertion delay before the core registers.
+# so that its registers are clocked with the core's.  The partitions' clock
+# pins get a tree of their own from the clock port, and the register tree
+# is delayed at its root until the partitions' registers and the top's are
+# clocked together.
 
 set block [ord::get_db_block]
 set axi_gate [$block findInst u_clocking.u_axi_clock_gate.u_icg]
@@ -73,8 +74,9 @@ proc on_core_tree {net} {
 
 # Nets of the core tree that a clock buffer drives, with the arrival at the
 # driver's output and its location.  The clock port's own net is left out,
-# since a pin added there slows the whole tree.
-proc clock_net_candidates {} {
+# since a pin added there slows the whole tree, and so are the partitions'
+# tree and, unless asked for, the buffers ahead of the register tree.
+proc clock_net_candidates {{root_delay 0}} {
   set block [ord::get_db_block]
   set candidates {}
   foreach inst [$block getInsts] {
@@ -84,7 +86,11 @@ proc clock_net_candidates {} {
     }
     set output [$inst findITerm Y]
     set net [$output getNet]
-    if {$net eq "NULL" || [string match delaybuf* [$inst getName]]} {
+    set excluded {^(delaybuf|clkbuf_partition|clkbuf_root_delay)}
+    if {$root_delay} {
+      set excluded {^(delaybuf|clkbuf_partition)}
+    }
+    if {$net eq "NULL" || [regexp $excluded [$inst getName]]} {
       continue
     }
     if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
@@ -172,6 +178,112 @@ puts [format "cts: axi_clk registers now %.1f ps, core registers %.1f ps" \
   [register_mean axi_clk] [register_mean clk]]
 
 # ============================================================================
+# Partition clock pins
+# ============================================================================
+
+# A partition's registers are clocked its insertion delay (from its view)
+# after its pin.  Hung on the register tree at the core registers' latency
+# less that delay, the pins, on the partitions' north edges 100 um apart and
+# up to 250 um from the clock port, were reached 150 to 220 ps after the
+# edge, and the partitions' registers were clocked 60 to 130 ps after the
+# top's.  The pins are fed instead by a tree of their own: a buffer beside
+# the clock port, a trunk to a point midway between the two pairs of pins,
+# and a branch buffer midway between the two pins of each pair, with
+# repeaters at most 100 um apart.  At 60 um, five buffers deep, the pins
+# were reached 260 ps after the edge.
+
+set ::clock_buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set ::clock_buffer_count 0
+set ::repeater_pitch [um2dbu 100.0]
+
+# New clock buffer at x y (dbu) driven from input_net; returns its output net
+proc new_clock_buffer {prefix input_net x y} {
+  set block [ord::get_db_block]
+  set name ${prefix}_$::clock_buffer_count
+  incr ::clock_buffer_count
+  set inst [odb::dbInst_create $block $::clock_buffer_master $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Buffers from (x0, y0) to (x1, y1), first along y and then along x, at
+# most repeater_pitch apart, the last at (x1, y1); returns its output net
+proc clock_chain {prefix input_net x0 y0 x1 y1} {
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set stages [expr {max(1, int(ceil(double($length) / $::repeater_pitch)))}]
+  set net $input_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set run [expr {double($length) * $stage / $stages}]
+    if {$run <= abs($y1 - $y0)} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $run : -$run)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($run - abs($y1 - $y0))}]
+      set y $y1
+    }
+    set net [new_clock_buffer $prefix $net $x $y]
+  }
+  return $net
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_net [[$block findBTerm clk] getNet]
+puts "cts: the clock port drives [join [lmap iterm [$port_net getITerms] {$iterm getName /}] {, }]"
+
+# Pins by x, in pairs of neighbours
+set pins [lmap pair $partition_clock_pins {lindex $pair 0}]
+set pins [lsort -command {apply {{a b} {expr {[lindex [iterm_centre $a] 0] - [lindex [iterm_centre $b] 0]}}}} $pins]
+set pairs {}
+for {set index 0} {$index < [llength $pins]} {incr index 2} {
+  lappend pairs [lrange $pins $index [expr {$index + 1}]]
+}
+
+# Branch points 3 um north of the pins, trunk end midway between them
+set pin_y [lindex [iterm_centre [lindex $pins 0]] 1]
+set branch_y [expr {$pin_y + [um2dbu 3.0]}]
+set branch_xs {}
+foreach pair $pairs {
+  set xs [lmap iterm $pair {lindex [iterm_centre $iterm] 0}]
+  lappend branch_xs [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+}
+set trunk_x [expr {([tcl::mathop::+ {*}$branch_xs]) / [llength $branch_xs]}]
+
+# Feed buffer beside the port, inside the core
+set port_box [[$block findBTerm clk] getBBox]
+set feed_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set feed_y [expr {[$core yMax] - [um2dbu 3.0]}]
+set feed_net [new_clock_buffer clkbuf_partition $port_net $feed_x $feed_y]
+set trunk_net [clock_chain clkbuf_partition $feed_net $feed_x $feed_y $trunk_x $branch_y]
+foreach pair $pairs branch_x $branch_xs {
+  set branch_net [clock_chain clkbuf_partition $trunk_net $trunk_x $branch_y $branch_x $branch_y]
+  foreach iterm $pair {
+    $iterm connect $branch_net
+  }
+}
+puts [format "cts: partition clock tree of %d buffers, trunk to (%.1f, %.1f) um" \
+  $::clock_buffer_count [dbu2um $trunk_x] [dbu2um $branch_y]]
+
+update_clock_arrivals
+set pin_arrivals {}
+foreach iterm $pins {
+  set arrival [pin_arrival $iterm]
+  lappend pin_arrivals $arrival
+  puts [format "cts: %s/clk reached at %.1f ps" [[$iterm getInst] getName] $arrival]
+}
+set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / double([llength $pin_arrivals])}]
+
+# ============================================================================
 # Flowset SRAM clock pins
 # ============================================================================
 
@@ -189,26 +301,72 @@ foreach pair $sram_clock_pins {
 }
 
 # ============================================================================
-# Partition clock pins
+# Register tree delayed at the clock port
 # ============================================================================
 
+# Buffers go between the clock port and everything it drove before the
+# partitions' tree, one at a time, until the core registers' mean latency
+# is within half a buffer of the partitions' pin arrival plus their
+# insertion delay.  They stand beside the port.  The pins are timed again
+# at each step, since the port's net gets shorter with the first buffer.
 set core_mean [register_mean clk]
-set target [expr {$core_mean - $partition_lead}]
-puts [format "cts: partition pins aimed at %.1f ps" $target]
-set candidates [clock_net_candidates]
-foreach pair $partition_clock_pins {
-  set iterm [lindex $pair 0]
-  lassign [best_clock_net $candidates $target $iterm] net arrival location estimate
-  $iterm connect $net
-  puts [format "cts: %s/clk on %s (driver output %.1f ps, at the pin about %.1f ps, target %.1f ps)" \
-    [[$iterm getInst] getName] [$net getName] $arrival $estimate $target]
+puts [format "cts: core registers %.1f ps, partitions' registers about %.1f ps" \
+  $core_mean [expr {$pin_mean + $partition_lead}]]
+set feed_input [[$block findInst clkbuf_partition_0] findITerm A]
+set step 0.0
+set delay_count 0
+while {1} {
+  set arrivals [lmap iterm $pins {pin_arrival $iterm}]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) + $partition_lead}]
+  set remaining [expr {$target - $core_mean}]
+  if {$remaining < $step / 2.0 || $delay_count >= 12} {
+    break
+  }
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal] && $iterm ne $feed_input} {
+      lappend loads $iterm
+    }
+  }
+  set delayed [new_clock_buffer clkbuf_root_delay $port_net \
+    [expr {$feed_x - [um2dbu 2.0] * ($delay_count + 1)}] [expr {$feed_y - [um2dbu 2.0]}]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  incr delay_count
+  update_clock_arrivals
+  set mean [register_mean clk]
+  set step [expr {$mean - $core_mean}]
+  set core_mean $mean
 }
+puts [format "cts: %d buffers ahead of the register tree, core registers now %.1f ps, partitions' about %.1f ps" \
+  $delay_count $core_mean $target]
 
-# The nets that now reach across the strip get repeaters
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 60
+# ============================================================================
+# axi_clk gate, on the buffers ahead of the register tree
+# ============================================================================
+
+# Its branch is shorter than the register tree, and the register tree's root
+# net, the earliest it could join above, left the AXI4-Lite registers about
+# 35 ps late.  The buffers ahead of the register tree give earlier nets.
 update_clock_arrivals
-foreach pair $partition_clock_pins {
-  set iterm [lindex $pair 0]
+set core_mean [register_mean clk]
+set branch [expr {[register_mean axi_clk] - [pin_arrival $gate_clock]}]
+set gate_target [expr {$core_mean - $branch}]
+lassign [best_clock_net [clock_net_candidates 1] $gate_target $gate_clock] net arrival location estimate
+$gate_clock disconnect
+$gate_clock connect $net
+update_clock_arrivals
+puts [format "cts: axi_clk gate on %s (driver %.1f ps, target %.1f ps), axi_clk registers %.1f ps, core %.1f ps" \
+  [$net getName] $arrival $gate_target [register_mean axi_clk] [register_mean clk]]
+
+# ============================================================================
+# Report
+# ============================================================================
+
+update_clock_arrivals
+puts [format "cts: core registers %.1f ps, axi_clk registers %.1f ps" [register_mean clk] [register_mean axi_clk]]
+foreach iterm $pins {
   puts [format "cts: %s/clk reached at %.1f ps" [[$iterm getInst] getName] [pin_arrival $iterm]]
 }
