@@ -20,4 +20,9 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Nets/Signal" visible true
 gui::set_display_controls "Nets/Clock" visible true
 
-save_image -resolution 0.12 $::env(IMAGE_FILE)
+# Microns per pixel: 0.12 by default, IMAGE_RESOLUTION for a smaller picture
+set resolution 0.12
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)
