@@ -127,17 +127,173 @@ clocked about 60 to 130 ps after the top's. The worst setup paths after
 route repair run from partition 3's scan outputs to ``scan_out[12]`` and
 ``scan_out[13]`` at the west end (-106.3 ps), and inside the top from the
 head queue's VL select to its refused flag (-37.6 ps). The level had 59,851
-cells (20,185 buffers), 10.1% SLVT. Detailed routing of this run was not
-started.
+cells (20,185 buffers), 10.1% SLVT.
 
-The next run is to reach the partitions' pins earlier: a dedicated buffer
-chain from the root to each pin, or a shallower tree inside the partition,
-whose own insertion delay of 259 ps sets the target.
+4.1 Detailed route
+------------------
 
-5 Not checked
+This run was then taken through detailed routing, the ECO stage and the
+final stage on the committed flow of commit ``97a2ddd`` (``make top-final
+THREADS=8``), against the advice to route only with timing nearly met, so
+that every check of the top could run once. Detailed routing took 2 hours
+34 minutes with 8 threads on a loaded machine (25.1 GB at its peak) and
+ended clean after nine passes::
+
+    passes 0 to 8: 24,197  6,096  4,563  410  51  14  11  11  0 violations
+    route: 0 routing violations
+
+The first pass's markers were mostly on M2 (8,007 end-of-line keep-outs,
+2,888 rechecks, 2,379 shorts), as in the first run.
+
+4.2 ECO and final stages
+------------------------
+
+The ECO stage read its own extraction of the routed database and found::
+
+    eco: setup -75.6 ps, hold -36.9 ps, 149 electrical violations
+    eco: 402 instances new, resized or moved; 905 nets rerouted
+
+Its incremental detailed route took 5 passes (4,937, 645, 31, 3 and 0
+markers) and the stage 87 minutes. The final stage then streamed the GDS in
+4 minutes. The final stage's own timing came out worse than before the ECO
+at SS::
+
+    final at 980.4 ps (SS): setup WNS -96.6 ps TNS -1918.0 ps, hold WNS 28.1 ps TNS 0.0 ps
+    final at 980.4 ps (FF): setup WNS 108.8 ps TNS 0.0 ps, hold WNS -18.0 ps TNS -18.0 ps
+    final: 78 slew, 0 capacitance violations
+
+so the repair on the ECO's extraction did not hold once the touched nets
+were routed again; this was not examined further.
+
+4.3 Sign-off
+------------
+
+The ECO's 87 minutes left too little time for a full sign-off of the final
+database in this session, so sign-off ran in two parts. Every check that
+needs no GDS ran on the routed database before the ECO (``signoff run
+signoff/gyre_ltx.toml -D stage=6_2_route --only ... -j 5``, 46 minutes)::
+
+    SIGNOFF FAIL gyre_ltx (not signed off): 22 passed; failed: ir, slack, clocks, electrical; open: levels; not run: frozen, antenna, drc, lvs, rebuilt, faults, record
+
+    fail setup/func/SS: -0.048308 ns (at least 0), u_datapath.g_port[0].u_queue.front_vl_select[3]$_DFFE_PP_/QN to u_datapath.g_port[0].u_queue.refused_q$_SDFFE_PP0P_/D; 124 of 18929 endpoints miss, by 1.404 ns in all
+    fail output_setup/func/SS: -0.075506 ns (at least 0), u_link3/scan_out[0] to scan_out[12]; 2 of 1293 endpoints miss, by 0.1322 ns in all
+    fail port_skew/func/SS/clk: 0.064329 ns (at most 0.04902), u_datapath.g_port[0].u_ingress.pin_data_q[244]$_DFFE_PP_/CLK at 0.2605, mean 0.3248; 12 of 1334 port registers over
+    fail slew/func/SS: 149 pins over; worst _50659_/Y 0.4564 ns (at most 0.32), _50686_/Y 0.4556 ns (at most 0.32)
+    fail drop/VSS: 5.8777 % (at most 2), 41.1 mV at u_link2 (269.1, 66.393)
+    fail drop/VDD: 5.6251 % (at most 2), 39.4 mV at u_link3 (368.946, 66.777)
+    fail gyre_link: build/signoff/gyre_link/report.json says OPEN [open: listed at the block's level]
+
+Hold passed at every corner (+6.9 ps worst, at FF into the flowset SRAM's
+write data). equiv, rtl, gatesim, structure, placement, routing, grid,
+crossings, constrained, sdc, power (304.6 mW at TT, 274.7 mW of it in the
+partitions and SRAMs by their views), bench, coverage (99.81% of lines,
+99.72% of branches) and mutants (30 of 30, and 18 of 20 in control) passed.
+The static drop of 5.9% lies in the partitions' area, at mid-height: the
+top's grid carries the four partitions' current from the M9 pins down to
+their pins, and is 2% of the specification's 3% by itself. The ``levels``
+item is open because the partition's sign-off read then (link_route_3)
+ended OPEN.
+
+The checks that the ECO changes, and those that need the GDS, then ran on
+the final database and GDS (``signoff run signoff/gyre_ltx.toml --only
+lock,drc,lvs,parasitics,slack,electrical,clocks,faults -j 8``)::
+
+    fail setup/func/SS: -0.046257 ns (at least 0), u_datapath.g_port[0].u_queue.front_vl_select[3]$_DFFE_PP_/QN to _74194_/ENA; 103 of 18929 endpoints miss, by 1.749 ns in all
+    fail output_setup/func/SS: -0.098976 ns (at least 0), u_link3/scan_out[1] to scan_out[13]; 2 of 1293 endpoints miss, by 0.1736 ns in all
+    fail slew/func/SS: 78 pins over; worst _50658_/Y 0.3886 ns (at most 0.32), _62004_/Y 0.3804 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.064303 ns (at most 0.04902), u_datapath.g_port[0].u_ingress.pin_data_q[244]$_DFFE_PP_/CLK at 0.2611, mean 0.3254; 12 of 1334 port registers over
+    PASS  lvs          7 of 7 items passed, 882 s
+
+Hold passed at every corner. LVS traced the GDS's metal and vias to the
+cells' and partitions' pins (the kit has no LVS deck). DRC had not finished
+when this record was written; its outcome is in the README's table when it
+came in time, and otherwise it has not been judged.
+
+4.4 Flat timing and own scripts
+-------------------------------
+
+``scripts/flat_timing.sh`` read both levels' netlists and sign-off SPEFs
+(the top's of the routed database before the ECO, the partition's of
+link_route_3) in one sta session per mode and corner. Its first run counted
+the top's port delays from the ideal clock edge, 366 ps early, because the
+SDC's ``at_mean_arrival`` adds its reference pin only once
+``::clock_tree_built`` is set; the script now sets it. The second run::
+
+    mode   corner check    flat_ps  gyre_ltx_ps  gyre_link_ps
+    func   SS     setup      -59.0        -75.5          63.5
+    func   FF     hold         6.9          6.9          12.0
+    shift  SS     hold       -77.7         26.1          36.3
+    shift  FF     hold       -76.9          6.9          12.0
+
+In shift mode the flat session starts ``axi_clk`` at its gate's output with
+no latency from ``clk`` (``u_axi_slave.bridge_request`` to ``u_bridge.done``,
+-77.7 ps), where sign-off of the top times the same path with the tree's
+latency; the cause, in the script or in the shift SDC's generated clock, was
+not found, and the figure is not taken as a design result.
+
+``make own-checks`` on the final databases (top_route_2 and link_route_3):
+the scan flush passes on both levels (the top's 20 chains in 2,666 cycles),
+the four-state simulation passes, and the SLVT (4.6% and 10.1%), SRAM (32)
+and credit return (4 stages) lines pass. The clock lines fail: the
+partition's skew is 49.3 ps against 49.0, the top's 128.3 ps with 366.1 ps
+of insertion, the cross-level line could not run because the clock script
+crashed (a segmentation fault of openroad) on the top's final database, and
+the summed IR drop is 0.58% + 5.88% = 6.45% against 3%.
+
+5 Third run (top_route_3)
+=========================
+
+The third run has a new clock tree hook for the partitions and the register
+tree, and reads the views of run link_route_4 (insertion delay 248.6 ps at
+SS). It ran from the floorplan to global route with 4 threads (``make
+top-grt THREADS=4``) on the flow of commit ``adcb607``.
+
+The partitions' pins lie on their north edges 100 um apart, 130 to 250 um
+from the clock port. No net of the register tree could reach them early
+enough: the second run reached them at 150 to 220 ps where 92 ps was needed.
+The hook (``flow/gyre_ltx/cts_post.tcl``) now builds the partitions a tree of
+their own from the clock port: a buffer beside the port, a trunk to the
+midpoint of the four pins, and a branch buffer midway between each pair of
+neighbouring pins, with repeaters at most 100 um apart. It then puts buffers
+between the clock port and the register tree, one at a time, until the core
+registers' mean latency matches the partitions' pin arrival plus their
+insertion delay, and moves the ``axi_clk`` gate to a net among those
+buffers. The stage's log::
+
+    cts: partition clock tree of 4 buffers, trunk to (206.8, 132.5) um
+    cts: 4 buffers ahead of the register tree, core registers now 447.6 ps, partitions' about 451.1 ps
+    cts: axi_clk gate on clknet_clkbuf_root_delay_5 (driver 87.0 ps, target 180.2 ps), axi_clk registers 437.4 ps, core 458.6 ps
+    cts: u_link0/clk reached at 203.1 ps
+    cts: u_link3/clk reached at 202.0 ps
+
+Three trials on the placed database of the second run came first and were
+stopped after the tree: with repeaters 60 um apart the pins were reached at
+260 ps, and the delay stood only in front of the root buffer of the clock
+gates' tree, not of the register tree behind ``delaybuf_33_clk``; with the
+delay at the port, its target was taken before the first buffer shortened
+the port's net, and the partitions' registers came 54 ps early. The hook
+now times the pins again at each step.
+
+==================  ============  ===========  ============  ===========  ========
+Stage               Setup SS      Hold SS      Setup FF      Hold FF      Overflow
+                    (ps)          (ps)         (ps)          (ps)
+==================  ============  ===========  ============  ===========  ========
+Tree, no repair     -135.0        -110.4       +167.3        -120.1
+After tree repair   +6.6          +22.2        +168.6        -26.2
+Global route        -119.9        -5.5         +110.5        -39.9        0
+After route repair  +7.1          +5.8         +120.3        -43.3        0
+==================  ============  ===========  ============  ===========  ========
+
+Hold repair after the tree added 2,063 buffers. Global routing used 15.6%
+of the resources with no overflow (20.1% on M6, 0.45% on M7). The level had
+61,729 cells, 9.6% SLVT, at 59% utilization. The figures are on estimated
+parasitics; detailed routing of this run has not started. The picture is
+``pictures/top_route_3_grt.png``.
+
+6 Not checked
 =============
 
-The top has no detailed routing, GDS or full sign-off yet, so its DRC, LVS,
-IR drop, power and extracted timing, the flat timing of the block and the
-cross-level own scripts have not run.
-
+The top's detailed routing, ECO and GDS exist only for the second run; its
+DRC was still running when this record was written. The third run has no
+detailed routing. The cross-level clock arrival was not measured on a routed
+top. Flat timing of the third run and of link_route_4 has not run.

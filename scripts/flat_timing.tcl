@@ -71,6 +71,10 @@ foreach partition $partitions {
 # Constraints of the mode
 # ============================================================================
 
+# The SDC counts port delays from the registers' mean clock arrival only
+# once the tree is built (at_mean_arrival); without this the flat session
+# counted them from the ideal edge, 366 ps early at SS.
+set ::clock_tree_built 1
 read_sdc constraints/gyre_ltx/$mode.sdc
 set_propagated_clock [all_clocks]
 

@@ -10,14 +10,17 @@ and CRC-32, and keep a 256-flit replay buffer. Registers are reached over
 AXI4-Lite. The block is designed for 1.02 GHz in its first speed bin and
 1.0625 GHz after timing ECO.
 
-![Top level with its four partitions at global route](runs/pictures/top_grt.png)
+![Top level with its four partitions, routed (run top_route_2)](runs/pictures/top_route_2_final.png)
 
 The design is **not signed off**. RTL freeze is declared at commit `cbbf34f`.
-The partition is routed to GDS and its full sign-off ends OPEN: 27 checks
-pass, and the `rtl` comparison and the clock slew at the typical corner stand
-in `signoff/pending`. The top has been taken through its clock tree and
-global route; its detailed routing, GDS and full sign-off, flat timing and
-the timing ECO to 1.0625 GHz have not been reached.
+The partition signs off: `SIGNOFF PASS gyre_link` on run link_route_4. The
+top has been routed to GDS once (run top_route_2, on the flow of commit
+`97a2ddd` and the partition views of link_route_3) and every check of
+`signoff` has run on it, most of them on its routed database before the ECO
+stage; it fails setup at SS, port skew, slew and static IR drop, listed in
+`signoff/pending`. A later top run with a reworked clock tree (top_route_3)
+meets setup at global route but has not been routed. The timing ECO to
+1.0625 GHz has not been started.
 
 ## Targets and results
 
@@ -28,24 +31,26 @@ every figure that rests on an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 980 ps (1.02 GHz), partition | WNS >= 0, every mode and corner | +63.5 ps (func, SS) | link_route_3, sign-off |
-| Hold with 8 ps uncertainty, partition | WNS >= 0 at every corner | +12.0 ps (func, FF) | link_route_3, sign-off |
-| Setup and hold at 980.4 ps, top | WNS >= 0 | -106.3 ps setup at SS (partition scan outputs to `scan_out`, -37.6 ps inside the top) and -70.6 ps hold at FF (one scan input) after global route, estimated wires | top_route, second run |
+| Setup at 980 ps (1.02 GHz), partition | WNS >= 0, every mode and corner | +46.9 ps (func, SS) | link_route_4, sign-off |
+| Hold with 8 ps uncertainty, partition | WNS >= 0 at every corner | +4.6 ps (func, FF) | link_route_4, sign-off |
+| Setup at 980.4 ps, top | WNS >= 0 | -75.5 ps (partition 3 scan output to `scan_out[12]`), -48.3 ps between registers (head queue), 124 endpoints; +7.1 ps at global route in the later run | top_route_2 sign-off on the routed database; top_route_3 |
+| Hold at 980.4 ps, top | WNS >= 0 | +6.9 ps (FF) | top_route_2 sign-off on the routed database |
+| Flat timing of the block | as each level | func: setup -59.0 ps at SS, hold +6.9 ps at FF | `scripts/flat_timing.sh` on top_route_2 and link_route_3 |
 | Setup at 941 ps (1.0625 GHz, by ECO) | WNS >= 0 after ECO | not run: the timing ECO has not started | |
 | Throughput, four links | 1,088 Gb/s | 1,088.2 Gb/s in both measuring windows | bench run workload |
-| SLVT share | at most 25% of cells | gyre_link 4.5%, gyre_ltx 10.1% | link_route_3, top_route second run |
-| Partition starting utilization | 54% | 53.4% at floorplan, 57% routed | link_trial_placement, link_route_3 |
-| Static IR drop, shared 1% partition and 2% top | 3% per rail in all | partition 0.58%, top not run | link_route_3, top_route |
+| SLVT share | at most 25% of cells | gyre_link 3.2%, gyre_ltx 10.1% | link_route_4, top_route_2 |
+| Partition starting utilization | 54% | 53.4% at floorplan, 57.5% routed | link_trial_placement, link_route_4 |
+| Static IR drop, shared 1% partition and 2% top | 3% per rail in all | partition 0.47%, top 5.88% (VSS, over the partitions) | link_route_4, top_route_2 |
 | Channels between partitions | at most 12 um | 7.99 to 8.04 um | top_trial_placement |
 | Outline | about 2:1 | 438.4 x 219.2 um, 2.00:1 | top_trial_placement |
 | M7 reserved for the network spine | one third of the tracks | 2,323 of 6,850 (33.9%) | top_trial_placement |
-| Cells | about 100,000 | 115,907: 59,851 in the top after global route and 14,014 in each partition (placed cells without taps and fill) | link_route_3, top_route second run |
-| Clock arrival across the levels | the project's bound of 5% of the period (49 ps) | partitions' registers 43 to 152 ps after the top's at SS | `make targets` on the global-route databases, first top run |
-| SRAMs | 32 | 32 (4 in the top, 7 per partition) | `make targets` on the global-route databases |
-| Credit return | within 5 cycles of the partition's pins | 4 register stages on each of the 32 paths | `make targets` on the global-route databases |
-| Coverage | 90% of lines and branches | gyre_ltx 99.81% and 99.72%, gyre_link 100% and 100% | `make ci` at commit 8543beb |
-| Mutants | 26 of 30, and 14 of 20 in control | gyre_ltx 30 and 18, gyre_link 28 and 20 | `make ci` at commit 8543beb |
-| DRC and LVS | no class of error beyond a stock block's | partition: DRC clean, LVS passes; top: not run | link_route_3, top_route |
+| Cells | about 100,000 | 114,471: 59,851 in the top and 13,655 in each partition (placed cells without taps and fill) | link_route_4, top_route_2 |
+| Clock arrival across the levels | the project's bound of 5% of the period (49 ps) | not measured: the clock script crashed (segmentation fault of openroad) on the top's final database; top skew 128.3 ps, partition 49.3 ps | `make targets` on the final databases of top_route_2 and link_route_3 |
+| SRAMs | 32 | 32 (4 in the top, 7 per partition) | `make targets` |
+| Credit return | within 5 cycles of the partition's pins | 4 register stages on each of the 32 paths | `make targets` |
+| Coverage | 90% of lines and branches | gyre_ltx 99.81% and 99.72%, gyre_link 100% and 100% | top_route_2 and link_route_4 sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | gyre_ltx 30 and 19, gyre_link 29 and 20, with the extra bench run | bench runs of commit `2428b17` |
+| DRC and LVS | no class of error beyond a stock block's | partition: DRC clean, LVS passes; top: LVS passes (metal and vias traced to pins, no LVS deck), DRC not finished in this session | link_route_4, top_route_2 |
 
 ## Layout of the repository
 
@@ -95,39 +100,30 @@ content of its inputs changes), `make link-handoff` and `make top-handoff`
 ## Status
 
 Closed: specification, interface guide and review table; protocol models;
-RTL at full size, frozen at `cbbf34f`; testbench with eleven runs, all
-passing, with coverage and mutants above their bars at both levels;
-constraints for both modes; the flow from synthesis to GDS and hand-off views;
-the partition routed and signed off except for the two pending checks; the
-project's own scripts (scan flush, four-state simulation, targets, flat
-timing), each shown to fail on a bad input kept in `tests/cases/`.
+RTL at full size, frozen at `cbbf34f`; testbench with eleven runs and an
+extra 2.1-million-cycle run for a long counter, all passing, with coverage
+and mutants above their bars at both levels; constraints for both modes; the
+flow from synthesis to GDS and hand-off views; the partition signed off
+(link_route_4); the project's own scripts (scan flush, four-state
+simulation, targets, flat timing), each shown to fail on a bad input kept in
+`tests/cases/`, except the summed IR line, shown by hand.
 
 Open, as listed in `signoff/pending` and in `runs/`:
 
-- gyre_link `rtl`: 214 registers and the four egress SRAM read enables
-  differ from the RTL in sign-off's comparison, while `equiv` and the
-  gate-level bench pass. Most are bits of unpacked register arrays, which the
-  flow's synthesis names as rows of four words (`u_pause.timer[0..1][0..67]`
-  for eight 17-bit timers), so the comparison by name pairs different bits.
-  The synthesis script is to keep such arrays out of memory inference.
-- gyre_link clock slew at TT: 75.2 ps against 60 ps on six clock pins.
-- gyre_ltx: detailed routing, GDS and the full sign-off; the first route
-  was stopped after the equivalence run on its global-route database found
-  the flowset SRAMs clocked from gated nets (fixed in the clock tree hook,
-  second run reached global route). The partitions' clock pins arrive 60 to
-  130 ps after their target, and setup misses by 106.3 ps after global
-  route, mostly on the partitions' scan outputs.
-- Flat timing and the cross-level lines of the own target script, which
-  need the top's routed database and sign-off report.
+- gyre_ltx on top_route_2: setup at SS (-46.3 ps between registers in the
+  head queue, -99.0 ps from partition 3's scan outputs to `scan_out[13]`),
+  port skew (64.3 ps on 12 ingress registers against 49), slew on 78 pins
+  at SS, static IR drop 5.88% against 2% over the partitions, and DRC not
+  finished. That run's partitions were clocked 60 to 130 ps after the top's
+  registers; run top_route_3 gives the partitions their own clock tree and
+  meets setup at global route, but has not been routed.
+- The cross-level clock arrival line of `make targets`, which could not run
+  (openroad crashed in the clock script on the top's final database).
+- Flat timing: shift-mode hold reads -77.7 ps flat against +26.1 ps in the
+  top's sign-off on one `axi_clk` to `clk` path, where the flat session gives
+  `axi_clk` no latency ahead of its gate; not resolved.
+- Mutants #98 (link fields loaded while `lnk_valid` is low, which the
+  interface leaves free, and the correct design also changes them on a stop)
+  and #28 of the partition (`cfg_rdata` without `cfg_ack`, unseen at the
+  top's pins) survive without a test.
 - The timing ECO to 941 ps and its sign-off configuration.
-
-The own scripts' results so far: `make scan-sim` passes on the routed
-partition (4 chains of 462 and 463 flops) and on the global-route netlists of
-both levels (20 chains, the top's four of 2,154 flops, through the lockup
-latch); `make xsim` passes (no
-unknown control output in 798 cycles after reset; the top runs as its
-synthesized netlist because Icarus cannot read its RTL's variable indexes
-into packed arrays); `make targets` passes its per-level lines. The IR drop
-sum was shown to fail only by hand, on the edited reports in
-`tests/cases/ir_drop_over/`, since a sign-off run empties its own report
-folder and cannot hold a fault of this script.
