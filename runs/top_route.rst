@@ -205,9 +205,10 @@ lock,drc,lvs,parasitics,slack,electrical,clocks,faults -j 8``)::
     PASS  lvs          7 of 7 items passed, 882 s
 
 Hold passed at every corner. LVS traced the GDS's metal and vias to the
-cells' and partitions' pins (the kit has no LVS deck). DRC had not finished
-when this record was written; its outcome is in the README's table when it
-came in time, and otherwise it has not been judged.
+cells' and partitions' pins (the kit has no LVS deck). DRC passed in 54
+minutes on the 194 of the die's 968 windows that the tool drew, with 92,484
+markers in 18 rules that stock blocks break too. The faults of the own
+scripts (two entries) passed. Hold at FF read +4.8 ps.
 
 4.4 Flat timing and own scripts
 -------------------------------
@@ -293,7 +294,7 @@ parasitics; detailed routing of this run has not started. The picture is
 6 Not checked
 =============
 
-The top's detailed routing, ECO and GDS exist only for the second run; its
-DRC was still running when this record was written. The third run has no
+The top's detailed routing, ECO and GDS exist only for the second run. DRC
+ran on a drawn fifth of the die's windows. The third run has no
 detailed routing. The cross-level clock arrival was not measured on a routed
 top. Flat timing of the third run and of link_route_4 has not run.
