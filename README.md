@@ -33,8 +33,8 @@ every figure that rests on an SRAM is an estimate.
 |---|---|---|---|
 | Setup at 980 ps (1.02 GHz), partition | WNS >= 0, every mode and corner | +46.9 ps (func, SS) | link_route_4, sign-off |
 | Hold with 8 ps uncertainty, partition | WNS >= 0 at every corner | +4.6 ps (func, FF) | link_route_4, sign-off |
-| Setup at 980.4 ps, top | WNS >= 0 | -75.5 ps (partition 3 scan output to `scan_out[12]`), -48.3 ps between registers (head queue), 124 endpoints; +7.1 ps at global route in the later run | top_route_2 sign-off on the routed database; top_route_3 |
-| Hold at 980.4 ps, top | WNS >= 0 | +6.9 ps (FF) | top_route_2 sign-off on the routed database |
+| Setup at 980.4 ps, top | WNS >= 0 | -99.0 ps (partition 3 scan output to `scan_out[13]`), -46.3 ps between registers (head queue), 105 endpoints; +7.1 ps at global route in the later run | top_route_2 sign-off on the final database; top_route_3 |
+| Hold at 980.4 ps, top | WNS >= 0 | +4.8 ps (FF) | top_route_2 sign-off on the final database |
 | Flat timing of the block | as each level | func: setup -59.0 ps at SS, hold +6.9 ps at FF | `scripts/flat_timing.sh` on top_route_2 and link_route_3 |
 | Setup at 941 ps (1.0625 GHz, by ECO) | WNS >= 0 after ECO | not run: the timing ECO has not started | |
 | Throughput, four links | 1,088 Gb/s | 1,088.2 Gb/s in both measuring windows | bench run workload |
