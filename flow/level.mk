@@ -99,10 +99,10 @@ FLOW_VARIABLES := DESIGN RTL_TOP RTL_FILES RTL_INCLUDE_DIRS RTL_DEFINES MACROS \
                   SCAN_ENABLE_PORT SCAN_EXCLUDE CLOCK_PERIOD_PS \
                   ECO_PERIOD_PS CORE_UTILIZATION CORE_WIDTH_UM CORE_HEIGHT_UM
 
-COMMON_INPUTS := Makefile flow/level.mk $(LEVEL_DIR)/config.mk \
+COMMON_INPUTS := flow/level.mk $(LEVEL_DIR)/config.mk \
                  $(SCRIPTS_DIR)/run_stage.sh $(SCRIPTS_DIR)/common.tcl
 
-SYNTH_INPUTS := Makefile flow/level.mk $(LEVEL_DIR)/config.mk \
+SYNTH_INPUTS := flow/level.mk $(LEVEL_DIR)/config.mk \
                 $(SCRIPTS_DIR)/run_stage.sh $(SCRIPTS_DIR)/synth.tcl \
                 $(SCRIPTS_DIR)/abc_speed.script $(RTL_FILES)
 

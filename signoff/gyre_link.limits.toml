@@ -29,3 +29,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"           # 90.72 x 124.2 um, the 54% starting utilization of the partition
+min = 11200.0
+max = 11300.0

@@ -83,3 +83,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_gbps"  # FIGURE throughput_gbps: four links together, at 1.0625 GHz
 min = 1088.0
+
+# Outline, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"           # 438.4 x 219.2 um, 2:1 over the row of four partitions
+min = 96000.0
+max = 96400.0
