@@ -164,12 +164,16 @@ set hold_tns    [sta::total_negative_slack_cmd min]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 
-# Worst paths that cross a partition's edge, in each direction
+# Worst paths that cross a partition's edge, in each direction. The
+# partition's views are written at an ideal slew on every pin, so the slews
+# at its first cells show what the top's own timing cannot.
+set edge_fields {slew cap input_pins}
 foreach partition $partitions {
   set name [get_full_name $partition]
-  report_checks -path_delay max -through [get_pins $name/xb_*] -digits 1
-  report_checks -path_delay max -through [get_pins $name/cr_*] -digits 1
-  report_checks -path_delay min -through [get_pins $name/xb_*] -digits 1
+  report_checks -path_delay max -through [get_pins $name/xb_*] -fields $edge_fields -digits 1
+  report_checks -path_delay max -through [get_pins $name/cr_*] -fields $edge_fields -digits 1
+  report_checks -path_delay max -through [get_pins $name/scan_in*] -fields $edge_fields -digits 1
+  report_checks -path_delay min -through [get_pins $name/xb_*] -fields $edge_fields -format full_clock_expanded -digits 1
 }
 
 set channel [open $report a]
