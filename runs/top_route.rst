@@ -370,12 +370,13 @@ link_route_4, with the shift-mode fix of commit ``726bfde``::
 
 The flat setup miss runs from ``scan_in[14]`` through the top into partition
 3's first scan flop; the top's own sign-off, which reads the partition's
-view, passes that input. The difference was not examined. The flat hold miss is from the crossbar's output register
-into ``u_link2``'s crossbar input register, 9 ps worse than either level
-alone. Before the fix the flat shift session gave the registers behind clock
-gates no latency ahead of the gate (-77.7 ps on top_route_2); with the test
-controls held at the pins they reach rather than at the ports (16,020 scan
-enables, the ``axi_clk`` gate's SE left free), shift agrees with the levels.
+view, passes that input. The flat hold miss is from the crossbar's output
+register into ``u_link2``'s crossbar input register, 9 ps worse than either
+level alone. Section 6.4 takes both apart. Before the fix the flat shift
+session gave the registers behind clock gates no latency ahead of the gate
+(-77.7 ps on top_route_2); with the test controls held at the pins they
+reach rather than at the ports (16,020 scan enables, the ``axi_clk`` gate's
+SE left free), shift agrees with the levels.
 
 ``make own-checks`` parts on the final databases: the scan flush passes on
 both levels (20 chains, 2,666 cycles), the four-state simulation passes (no
@@ -389,6 +390,89 @@ unknown control value in 798 cycles), and ``make targets``::
 
 The cross-level clock line ran for the first time: timing is now updated
 before pin arrivals are read in ``scripts/check_clocks.tcl``.
+
+6.4 Flat timing against the partition's views
+---------------------------------------------
+
+Both flat misses were taken apart in sta sessions on the netlists and SPEFs
+of top_route_3 and link_route_4: the flat session of
+``scripts/flat_timing.tcl``, the top alone against the partition's SS and FF
+views, and the partition alone with its functional SDC as the views are
+written (no input drivers, test pins free). The views give each input one
+setup and one hold value, found at an ideal edge on the input and on ``clk``
+and without the SDC's 5% derates. A view written again in such a session
+gave the same hold values at ``xb_data[167]`` (96.8 ps rising, 103.9 ps
+falling).
+
+The setup miss is the scan input check of
+``u_link3/u_xb_input.flit_data[234]`` at its SI pin. Case analysis is not
+missing. In the flat session that flop's SE pin evaluates to 0, and holding
+all 7,404 partition pins that ``scan_en`` and ``test_mode`` reach at 0 (clock
+gates' pins aside) left the figures as they were (-102.5 ps, TNS
+-1,599.5 ps). The scan flop's
+Liberty has an unconditional setup arc on SI beside the arcs conditioned on
+SE, so every level times this check in functional mode, although the flop
+ignores SI there. Without the unconditional arcs the check vanished, but so
+did the top's own misses at clock gate enables and registers, so that is no
+remedy. The top routes ``scan_in[14]`` from ``place13731`` to the partition's
+``scan_in[2]`` over 48.8 fF and about 5 kohm, and the partition's first cell,
+a hold buffer, receives a 411 ps edge against the kit's limit of 320 ps::
+
+    Cap   Slew  Delay   Time   Description
+   51.0   21.0   38.7 1027.3 v place13731/Y (BUFx16f_ASAP7_75t_SL)
+         411.3  136.4 1163.8 v u_link3/hold2132/A (HB2xp67_ASAP7_75t_R)
+    0.9   40.4  150.2 1314.0 v u_link3/hold2132/Y (HB2xp67_ASAP7_75t_R)
+
+At the view's ideal edge the same buffer takes 52.0 ps. The top alone reads
++13.2 ps and the flat session -102.5 ps. The difference is made up as the
+following table shows.
+
+===================================================================  =======
+Cause at SS, setup                                                   ps
+===================================================================  =======
+First three cells of the partition at the slew of the top's route    102.8
+The partition's 5% derates, left out of the view                     18.9
+Port delays counted from a partition register in the flat session    9.7
+Clock pin slew of 74.6 ps, which delays the capture                  -15.9
+Sum, against 115.7 ps measured                                       115.5
+===================================================================  =======
+
+The port delays move because ``at_mean_arrival`` averages over the
+partitions' registers too in the flat session and takes
+``u_link3/u_transmit.lnk_data[199]`` (446.4 ps) as reference, where the top
+alone takes ``u_datapath.u_pick.usable_q[119]`` (436.7 ps). Neither level
+checks the slew at the partition's inputs, because the views give their pins
+no limit. The flat session finds 178 partition input pins above 320 ps at SS,
+all of them hold buffers on the partition's crossbar, register and scan
+inputs (worst ``u_link3/hold1973/A``, 542.5 ps). The top alone, given a
+design limit of 320 ps, finds 241 partition pins above it. The cause lies in
+the top's repair of these nets, not in the flat script.
+
+The hold miss at FF is at ``u_link2/xb_data[167]``, from
+``u_datapath.u_crossbar.xb_data[679]``. The top alone reads +11.4 ps and the
+flat session -4.9 ps, made up as the following table shows.
+
+====================================================================  =======
+Cause at FF, hold                                                     ps
+====================================================================  =======
+The partition's 5% derates, left out of the view (103.9, 112.3 ps)    8.4
+Clock pin slew of 72.5 ps, which delays the capture (152.3, 141.2)    11.1
+Slower data edge inside the partition                                 -3.1
+Clock reconvergence pessimism, none at either level                   0.0
+Sum, against 16.3 ps measured                                         16.4
+====================================================================  =======
+
+The launch and capture clocks part at the clock port (``clkbuf_root_delay_7``
+and ``clkbuf_partition_0``), so neither level has pessimism to remove. The
+views are written without a driving cell, so no driver's delay is counted
+into their values. Written with a 72.5 ps edge on ``clk``, the FF view's
+falling hold value at ``xb_data[167]`` rose from 103.9 to 114.5 ps. Over all
+1,352 partition inputs, flat hold at FF is below the top's against the views
+by up to 19.6 ps (17.4 ps or more on 5% of the crossbar inputs, 11.9 ps at
+the median). At SS it is below by up to 34.4 ps, where the top has 88 ps or
+more at these pins. Hold into the partitions therefore needs 20 ps at FF
+beyond what the top's timing against the views shows, which 15 partition
+inputs of top_route_3 lack.
 
 7 Grid trial on top_route_2 (for the next run)
 =============================================
