@@ -121,8 +121,10 @@ Open, as listed in `signoff/pending` and in `runs/`:
 - Flat timing: func setup -102.5 ps at SS from `scan_in[14]` into
   partition 3, and hold -4.9 ps at FF from the crossbar into partition 2,
   both passing at the levels alone.
-- Mutants #98 (link fields loaded while `lnk_valid` is low, which the
-  interface leaves free, and the correct design also changes them on a stop)
-  and #28 of the partition (`cfg_rdata` without `cfg_ack`, unseen at the
-  top's pins) survive without a test.
+- Mutants #98 of the top (link fields loaded while `lnk_valid` is low) and
+  #28 of the partition (`cfg_rdata` driven while `cfg_ack` is low) survive.
+  Each changes an output only in cycles in which the Gyre-LTX Interface and
+  Register Guide leaves its value free (sections 4.1 and 7), so no testbench
+  written from the specification can catch them. Both mutant checks pass,
+  so they stand in `signoff/pending` under the project's own keys.
 - The timing ECO to 941 ps and its sign-off configuration.
