@@ -42,6 +42,6 @@ TOP_ODB=$build/gyre_ltx/$stage.odb LINK_ODB=$build/gyre_link/$stage.odb \
 CHECKS_DIR=$checks SIGNOFF_DIR=${SIGNOFF_DIR:-build/signoff} CHECK_STAGE=$stage CHECK_TARGETS="${CHECK_TARGETS:-}" \
 CLOCK_PERIOD_PS=$(awk '$1 == "CLOCK_PERIOD_PS" { print $3 }' flow/gyre_ltx/config.mk) \
   openroad -exit -no_init -no_splash -threads $threads scripts/check_targets.tcl 2>&1 | tee $checks/targets.log \
-  | grep -E '^(PASS|FAIL|TARGETS|clocks:|databases:)'
+  | grep -E '^(PASS|FAIL|TARGETS|clocks:)'
 status=${PIPESTATUS[0]}
 grep -q '^TARGETS PASS' $checks/targets.log && [ $status -eq 0 ]

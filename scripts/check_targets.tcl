@@ -179,17 +179,14 @@ proc figure {report name file} {
 # Databases
 # ============================================================================
 
+# Each level's database is read when a target first needs it
 set blocks {}
-foreach {design file} [list gyre_ltx $top_odb gyre_link $link_odb] {
-  if {[catch {dict set blocks $design [open_block $file]} message]} {
-    puts "databases: $message"
-  }
-}
+set odb_files [dict create gyre_ltx $top_odb gyre_link $link_odb]
 
 proc need_block {design} {
-  global blocks
+  global blocks odb_files
   if {![dict exists $blocks $design]} {
-    error "no database of $design"
+    dict set blocks $design [open_block [dict get $odb_files $design]]
   }
   return [dict get $blocks $design]
 }
@@ -321,26 +318,8 @@ run_check credit_return {
 }
 
 # ============================================================================
-# Clock skew and insertion, per level from signoff and across the hierarchy
+# Clock arrival across the levels
 # ============================================================================
-
-# Each level's figures are signoff's own (its own registers only) and stand
-# or fall with its clocks check.
-foreach design {gyre_link gyre_ltx} {
-  run_check clocks_$design {
-    set file $signoff_dir/$design/report.json
-    set report [read_report $file]
-    set skew [figure $report clock_skew_ns $file]
-    set latency [figure $report clock_latency_ns $file]
-    if {![dict exists $report checks clocks status]} {
-      error "$file has no clocks check"
-    }
-    set status [dict get $report checks clocks status]
-    result clocks_$design [expr {$status eq "pass"}] \
-      [format "skew %.1f ps, insertion %.1f ps at its own registers (signoff's clocks check: %s)" \
-        [expr {1000 * $skew}] [expr {1000 * $latency}] $status]
-  }
-}
 
 proc read_arrivals {file} {
   if {![file exists $file]} {

@@ -140,3 +140,9 @@ build   = "openroad -exit -no_init -no_splash tests/cases/credit_extra_stages.tc
 command = "make targets CHECK_TARGETS=credit_return"
 says    = "6 register stages from a reverse channel pin to the counter"
 needs   = ["build/gyre_ltx/7_final.odb", "build/gyre_link/7_final.odb"]
+
+[[fault]]
+name    = "ir_drop_over"
+patch   = "tests/cases/ir_drop_over.patch"
+command = "make targets CHECK_TARGETS=ir_drop_total SIGNOFF_DIR=tests/cases/ir_drop"
+says    = "FAIL ir_drop_total"
