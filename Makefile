@@ -115,8 +115,9 @@ flat-timing:
 # Continuous integration
 # ============================================================================
 
-# Sources and bench of both levels are judged, and both levels are placed on
-# their floorplans and held to their constraints and floorplan targets.
+# Sources and bench of both levels are judged, the partition is placed and
+# the top floorplanned, and both are held to their constraints and
+# floorplan targets.
 .PHONY: ci
 ci:
 	bash scripts/ci.sh

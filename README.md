@@ -82,11 +82,17 @@ installs from Debian's packages when missing.
     make ci
 
 It runs `signoff run ... --only lock,design,bench,mutants,coverage` on both
-levels, places the partition and the top from RTL, writes the partition's
-placed views, runs `signoff run --early` on both placed databases and the
-floorplan checks, and ends with a count of passed and failed steps. Each flow
-stage fails on an unconstrained endpoint, an SDC name that matches nothing,
-an illegal macro or an unconnected supply pin.
+levels. Beside these, the partition is placed from RTL and its views are
+written from the placed database, and the top is synthesized and floorplanned
+against those views. `signoff run --early` judges the partition's placed
+database and the top's synthesized netlist, and the floorplan checks judge
+the partition's placed database and the top's floorplan database. The
+partition's placement stages fail on an unconstrained endpoint, an illegal
+macro or an unconnected supply pin, and every stage that reads the SDC fails
+on a name that matches nothing. The steps run side by side, each with its log in
+`build/ci/`, and the run ends with each step's time and a count of passed
+and failed steps. `CI_JOBS` sets the cores of each sign-off run (8) and
+`CI_THREADS` the threads of each flow step (4).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs
 `signoff` on each level, the own scripts (`make own-checks`) and flat timing
