@@ -1237,9 +1237,9 @@ The project's own scripts cover a scan shift simulation through every chain, a
 short four-state simulation in which no control output is unknown after
 reset, flat timing of the top with the partitions at every corner and mode,
 and the targets that the sign-off tool does not measure. A script in CI holds
-the placed design and the flow settings to the floorplan and scan targets of
-this document (utilization, keep-outs, pin sides, macro orientation, chains
-and routing layers).
+the partition's placed database, the top's floorplan database and the flow
+settings to the floorplan and scan targets of this document (utilization,
+keep-outs, pin sides, macro orientation, chains and routing layers).
 
 10 Speed Bins and ECO
 =====================
