@@ -354,7 +354,9 @@ The static drop points moved with the partition's views: with link_route_4's
 abstract they lie at the partitions' centres (x = 71.1, 169.9, 268.6 and
 367.3 um), two of them again inside spine bands. All four lie in free parts
 of the bands of commit ``370e38d`` (section 7), 2.2 um or more from a band.
-The picture is ``pictures/top_route_3_final.png``.
+The picture is ``pictures/top_route_3_final.png``, drawn from the final
+database at 0.4 um per pixel with the power grid, fill, taps, the spine's
+routing blockages and the wires on M6 and above hidden.
 
 6.3 Flat timing and own scripts
 -------------------------------

@@ -5,24 +5,24 @@
 read_db $::env(BUILD_DIR)/$::env(IMAGE_SOURCE)
 file mkdir [file dirname $::env(IMAGE_FILE)]
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-
-# Signal and clock wires of a routed database
-gui::set_display_controls "Nets/Signal" visible true
-gui::set_display_controls "Nets/Clock" visible true
-
 # Microns per pixel: 0.12 by default, IMAGE_RESOLUTION for a smaller picture
 set resolution 0.12
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
 }
-save_image -resolution $resolution $::env(IMAGE_FILE)
+
+# Display controls act only in the GUI, so the picture is drawn there, off
+# screen, and the GUI closes after it.  The power grid, fill, taps, the
+# spine's routing blockages and the long wires on M6 and above are hidden,
+# because they cover the partitions, the SRAMs and the strip.
+gui::show {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+  save_image -resolution $::resolution $::env(IMAGE_FILE)
+} false

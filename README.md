@@ -10,7 +10,7 @@ and CRC-32, and keep a 256-flit replay buffer. Registers are reached over
 AXI4-Lite. The block is designed for 1.02 GHz in its first speed bin and
 1.0625 GHz after timing ECO.
 
-![Top level with its four partitions, routed (run top_route_3)](runs/pictures/top_route_3_final.png)
+![Top level with its four partitions, routed (run top_route_3; power grid, fill and wires on M6 and above hidden)](runs/pictures/top_route_3_final.png)
 
 The design is **not signed off**. RTL freeze is declared at commit `cbbf34f`.
 The partition signs off: `SIGNOFF PASS gyre_link` on run link_route_4. The
