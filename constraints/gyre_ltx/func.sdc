@@ -74,6 +74,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The partitions' views carry no slew limit on their pins, and a 411 ps
+# edge at a scan input of u_link3 cost 98 ps inside the partition
+# (top_route_3, flat timing).  The cells' own limit applies to every net.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set axi_clock [at_mean_arrival axi_clk]

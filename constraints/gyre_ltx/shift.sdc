@@ -58,6 +58,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The partitions' views carry no slew limit on their pins
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set axi_clock [at_mean_arrival axi_clk]

@@ -86,9 +86,9 @@ proc clock_net_candidates {{root_delay 0}} {
     }
     set output [$inst findITerm Y]
     set net [$output getNet]
-    set excluded {^(delaybuf|clkbuf_partition|clkbuf_root_delay)}
+    set excluded {^(delaybuf|clkbuf_partition|clkbuf_root_delay|clkbuf_gates|clkbuf_sram)|clknet_gates$}
     if {$root_delay} {
-      set excluded {^(delaybuf|clkbuf_partition)}
+      set excluded {^(delaybuf|clkbuf_partition|clkbuf_gates|clkbuf_sram)|clknet_gates$}
     }
     if {$net eq "NULL" || [regexp $excluded [$inst getName]]} {
       continue
@@ -109,8 +109,11 @@ proc clock_net_candidates {{root_delay 0}} {
 # and nearer drivers win ties.
 proc best_clock_net {candidates target iterm} {
   set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [best_clock_net_at $candidates $target \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc best_clock_net_at {candidates target pin_x pin_y} {
   set best ""
   set best_score 1e18
   foreach candidate $candidates {
@@ -150,6 +153,151 @@ proc remove_dead_clock_chain {net} {
   }
   return $removed
 }
+
+set ::clock_buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set ::clock_buffer_counts [dict create]
+set ::repeater_pitch [um2dbu 100.0]
+
+# New clock buffer at x y (dbu) driven from input_net; returns its output net
+proc new_clock_buffer {prefix input_net x y} {
+  set block [ord::get_db_block]
+  set name ${prefix}_[expr {[dict exists $::clock_buffer_counts $prefix] ? [dict get $::clock_buffer_counts $prefix] : 0}]
+  dict incr ::clock_buffer_counts $prefix
+  set inst [odb::dbInst_create $block $::clock_buffer_master $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Buffers from (x0, y0) to (x1, y1), first along y and then along x, at
+# most repeater_pitch apart, the last at (x1, y1); returns its output net
+proc clock_chain {prefix input_net x0 y0 x1 y1} {
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set stages [expr {max(1, int(ceil(double($length) / $::repeater_pitch)))}]
+  set net $input_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set run [expr {double($length) * $stage / $stages}]
+    if {$run <= abs($y1 - $y0)} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $run : -$run)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($run - abs($y1 - $y0))}]
+      set y $y1
+    }
+    set net [new_clock_buffer $prefix $net $x $y]
+  }
+  return $net
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ============================================================================
+# Core clock gates
+# ============================================================================
+
+# The gate copies from cts.tcl have a tree of their own below
+# clkbuf_gates_root, which the tree builder hung on the register tree as
+# one sink.  The root moves to the clock port, and buffers go ahead of it
+# until the gated registers are clocked with the ungated ones, so that each
+# gate stands where a leaf buffer would.
+proc register_groups {} {
+  set gated {}
+  set ungated {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set net [$clock_iterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    } elseif {[string match ICGx5* [$driver getName]]} {
+      lappend gated [pin_arrival $clock_iterm]
+    } elseif {[on_core_tree $net]} {
+      lappend ungated [pin_arrival $clock_iterm]
+    }
+  }
+  return [list $gated $ungated]
+}
+
+proc spread {values} {
+  return [format "%.1f ps mean (%.1f to %.1f)" [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set gate_root [$block findInst clkbuf_gates_root]
+if {$gate_root eq "NULL"} {
+  error "cts: clkbuf_gates_root not found"
+}
+set gate_feed [$gate_root findITerm A]
+set gate_old_net [$gate_feed getNet]
+$gate_feed disconnect
+$gate_feed connect [[$block findBTerm clk] getNet]
+set removed [remove_dead_clock_chain $gate_old_net]
+puts "cts: gate tree root on the clock port, $removed buffers above it removed"
+lassign [$gate_root getLocation] gate_root_x gate_root_y
+
+update_clock_arrivals
+lassign [register_groups] gated ungated
+puts "cts: gate tree built, gate clock pins [spread [lmap iterm $gate_clock_pins {pin_arrival $iterm}]],\
+ gated registers [spread $gated], ungated [spread $ungated]"
+
+set gate_delay_count 0
+set gate_feed [$gate_root findITerm A]
+while {1} {
+  set gated_mean [expr {[tcl::mathop::+ {*}$gated] / double([llength $gated])}]
+  set ungated_mean [expr {[tcl::mathop::+ {*}$ungated] / double([llength $ungated])}]
+  if {$ungated_mean - $gated_mean < 12.0 || $gate_delay_count >= 12} {
+    break
+  }
+  set input_net [$gate_feed getNet]
+  set delayed [new_clock_buffer clkbuf_gates_delay $input_net \
+    [expr {$gate_root_x + [um2dbu 2.0] * ($gate_delay_count + 1)}] $gate_root_y]
+  $gate_feed disconnect
+  $gate_feed connect $delayed
+  incr gate_delay_count
+  update_clock_arrivals
+  lassign [register_groups] gated ungated
+}
+puts "cts: $gate_delay_count buffers ahead of the gate tree, gate clock pins\
+ [spread [lmap iterm $gate_clock_pins {pin_arrival $iterm}]], gated registers [spread $gated], ungated [spread $ungated]"
+
+set removed 0
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]) &&
+        [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      lappend dead $inst $net
+    }
+  }
+  if {![llength $dead]} {
+    break
+  }
+  foreach {inst net} $dead {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "cts: $removed clock buffers left without loads removed"
 
 # ============================================================================
 # axi_clk gate
@@ -192,49 +340,6 @@ puts [format "cts: axi_clk registers now %.1f ps, core registers %.1f ps" \
 # repeaters at most 100 um apart.  At 60 um, five buffers deep, the pins
 # were reached 260 ps after the edge.
 
-set ::clock_buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-set ::clock_buffer_count 0
-set ::repeater_pitch [um2dbu 100.0]
-
-# New clock buffer at x y (dbu) driven from input_net; returns its output net
-proc new_clock_buffer {prefix input_net x y} {
-  set block [ord::get_db_block]
-  set name ${prefix}_$::clock_buffer_count
-  incr ::clock_buffer_count
-  set inst [odb::dbInst_create $block $::clock_buffer_master $name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $net
-  return $net
-}
-
-# Buffers from (x0, y0) to (x1, y1), first along y and then along x, at
-# most repeater_pitch apart, the last at (x1, y1); returns its output net
-proc clock_chain {prefix input_net x0 y0 x1 y1} {
-  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-  set stages [expr {max(1, int(ceil(double($length) / $::repeater_pitch)))}]
-  set net $input_net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set run [expr {double($length) * $stage / $stages}]
-    if {$run <= abs($y1 - $y0)} {
-      set x $x0
-      set y [expr {$y0 + ($y1 > $y0 ? $run : -$run)}]
-    } else {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($run - abs($y1 - $y0))}]
-      set y $y1
-    }
-    set net [new_clock_buffer $prefix $net $x $y]
-  }
-  return $net
-}
-
-proc iterm_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -272,7 +377,7 @@ foreach pair $pairs branch_x $branch_xs {
   }
 }
 puts [format "cts: partition clock tree of %d buffers, trunk to (%.1f, %.1f) um" \
-  $::clock_buffer_count [dbu2um $trunk_x] [dbu2um $branch_y]]
+  [dict get $::clock_buffer_counts clkbuf_partition] [dbu2um $trunk_x] [dbu2um $branch_y]]
 
 update_clock_arrivals
 set pin_arrivals {}
@@ -287,17 +392,57 @@ set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / double([llength $pin_arr
 # Flowset SRAM clock pins
 # ============================================================================
 
-# Each SRAM is clocked 40 ps ahead of the core registers, which gives its
-# read path, the longest of the flowset stage, that much more time.
+# Each SRAM is clocked 20 ps ahead of the core registers, which gives its
+# read path, the longest of the flowset stage, that much more time.  At
+# 40 ps ahead, the SRAMs were reached 52 ps before the top's registers at
+# the slow corner after routing, past the 49 ps window about them.
+#
+# An SRAM's clock pin takes 25 fF.  Hung straight on a net of the register
+# tree, it slowed that net's edge to 160 ps at its far leaf buffers, whose
+# registers came 90 ps late.  Each SRAM gets a buffer beside its pin
+# instead, fed by a tap buffer beside the driver of the chosen net, so that
+# the net sees one buffer input, with repeaters at most 100 um apart
+# between them.  The pin is timed after each try, and the next try aims off
+# by the error, for at most four tries.
 set core_mean [register_mean clk]
-set sram_target [expr {$core_mean - 40.0}]
+set sram_target [expr {$core_mean - 20.0}]
 set candidates [clock_net_candidates]
+set clock_buffer_width [$::clock_buffer_master getWidth]
+set clock_buffer_height [$::clock_buffer_master getHeight]
 foreach pair $sram_clock_pins {
   set iterm [lindex $pair 0]
-  lassign [best_clock_net $candidates $sram_target $iterm] net arrival location estimate
-  $iterm connect $net
-  puts [format "cts: %s/clk on %s (driver output %.1f ps, at the pin about %.1f ps, target %.1f ps)" \
-    [[$iterm getInst] getName] [$net getName] $arrival $estimate $sram_target]
+  lassign [iterm_centre $iterm] pin_x pin_y
+  set outline [[$iterm getInst] getBBox]
+  set gap [um2dbu 2.0]
+  set edges [list \
+    [list [expr {$pin_x - [$outline xMin]}] [expr {[$outline xMin] - $gap - $clock_buffer_width}] $pin_y] \
+    [list [expr {[$outline xMax] - $pin_x}] [expr {[$outline xMax] + $gap}] $pin_y] \
+    [list [expr {$pin_y - [$outline yMin]}] $pin_x [expr {[$outline yMin] - $gap - $clock_buffer_height}]] \
+    [list [expr {[$outline yMax] - $pin_y}] $pin_x [expr {[$outline yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance buffer_x buffer_y
+  set buffer_x [expr {max([$core xMin], min($buffer_x, [$core xMax] - $clock_buffer_width))}]
+  set buffer_y [expr {max([$core yMin], min($buffer_y, [$core yMax] - $clock_buffer_height))}]
+
+  set aim [expr {$sram_target - 56.0}]
+  for {set try 1} {1} {incr try} {
+    lassign [best_clock_net_at $candidates $aim $buffer_x $buffer_y] net arrival location estimate
+    lassign $location driver_x driver_y
+    set tap_x [expr {$driver_x + $clock_buffer_width}]
+    set tap_net [new_clock_buffer clkbuf_sram_tap $net $tap_x $driver_y]
+    set sram_net [clock_chain clkbuf_sram $tap_net $tap_x $driver_y $buffer_x $buffer_y]
+    $iterm connect $sram_net
+    update_clock_arrivals
+    set error [expr {[pin_arrival $iterm] - $sram_target}]
+    puts [format "cts: %s/clk on %s through its own buffers (driver output %.1f ps, %.1f um away), reached at %.1f ps, target %.1f ps" \
+      [[$iterm getInst] getName] [$net getName] $arrival \
+      [dbu2um [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)}]] [pin_arrival $iterm] $sram_target]
+    if {abs($error) < 12.0 || $try >= 4} {
+      break
+    }
+    $iterm disconnect
+    remove_dead_clock_chain $sram_net
+    set aim [expr {$aim - $error}]
+  }
 }
 
 # ============================================================================
@@ -370,3 +515,6 @@ puts [format "cts: core registers %.1f ps, axi_clk registers %.1f ps" [register_
 foreach iterm $pins {
   puts [format "cts: %s/clk reached at %.1f ps" [[$iterm getInst] getName] [pin_arrival $iterm]]
 }
+lassign [register_groups] gated ungated
+puts "cts: gate clock pins [spread [lmap iterm $gate_clock_pins {pin_arrival $iterm}]],\
+ gated registers [spread $gated], ungated [spread $ungated]"

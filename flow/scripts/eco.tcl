@@ -16,7 +16,10 @@ set ::clock_tree_built 1
 # run again with ECO_JUDGE_CORNER set; it writes its worst slacks and its
 # electrical violations to reports/eco_judge_CORNER.txt.
 if {[info exists ::env(ECO_JUDGE_CORNER)]} {
-  load_database 6_2_route.odb
+  load_database $::env(ECO_SOURCE)
+  if {[file exists $level_dir/eco.tcl]} {
+    source $level_dir/eco.tcl
+  }
   read_spef $::env(ECO_SPEF)
   lassign [worst_slacks] setup hold
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -36,156 +39,256 @@ if {[info exists ::env(ECO_JUDGE_CORNER)]} {
   exit
 }
 
-set judged [dict create]
-foreach name $corners {
-  set result $build_dir/reports/eco_judge_$name.txt
-  file delete -force $result
-  exec env ECO_JUDGE_CORNER=$name VIEW_CORNER=$name FLOW_CORNERS= \
-    [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) [info script] \
-    >@ stdout 2>@ stderr
-  set channel [open $result]
-  lassign [gets $channel] judged_corner judged_setup judged_hold judged_electrical
-  close $channel
-  if {$judged_corner ne $name || ![string is double -strict $judged_setup] ||
-      ![string is double -strict $judged_hold] || ![string is integer -strict $judged_electrical]} {
-    error "eco: unreadable result of the $name session in $result"
-  }
-  dict set judged $name [list $judged_setup $judged_hold $judged_electrical]
-}
-set setup 1e9
-set hold 1e9
-set electrical 0
-dict for {name result} $judged {
-  lassign $result corner_setup corner_hold corner_electrical
-  set setup [expr {min($setup, $corner_setup)}]
-  set hold [expr {min($hold, $corner_hold)}]
-  incr electrical $corner_electrical
-}
+# ============================================================================
+# Repair session
+# ============================================================================
 
-load_database 6_2_route.odb
+# One pass of repair on ECO_SOURCE with its extraction, written to
+# ECO_OUTPUT.  The judged figures come from the judging sessions.
+if {[info exists ::env(ECO_REPAIR)]} {
+  lassign $::env(ECO_REPAIR) setup hold electrical
+  load_database $::env(ECO_SOURCE)
+  if {[file exists $level_dir/eco.tcl]} {
+    source $level_dir/eco.tcl
+  }
+  if {[llength $corners] > 1} {
+    foreach name $corners {
+      read_spef -corner $name $::env(ECO_SPEF)
+    }
+  } else {
+    read_spef $::env(ECO_SPEF)
+  }
+  report_corner_timing eco_before
 
-# The extraction comes from a session of its own (extract.tcl)
-foreach name $corners {
-  read_spef -corner $name $::env(ECO_SPEF)
-}
-report_corner_timing eco_before
-
-if {$setup >= 0 && $hold >= 0 && !$electrical} {
-  puts "eco: nothing violated at any corner alone, 6_2_route.odb passes unchanged"
-  file copy -force $build_dir/6_2_route.odb $build_dir/6_3_eco.odb
-  exit
-}
-puts [format "eco: at the corners alone, setup %.1f ps, hold %.1f ps, %d electrical violations" \
-  $setup $hold $electrical]
-
-# Snapshot of every instance and net
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getName /]
+  # Snapshot of every instance and net
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
-  return [lsort $pins]
-}
-set net_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set net_before [$net getName] [net_pins $net]
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getName /]
+    }
+    return [lsort $pins]
   }
-}
-
-# Repair
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-remove_fillers
-global_route -start_incremental
-if {$electrical} {
-  repair_design
-}
-if {$setup < 0} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-}
-# Hold repair runs in this two-corner session, so once a corner alone
-# shows a hold miss it also buffers the axi_clk checks described above.
-if {$hold < 0} {
-  free_hold_cells
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-}
-
-# Legalize only the new and the resized cells; the others stay locked
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of every net whose pins changed or moved are rerouted
-set touched_insts 0
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr touched_insts
-    lappend moved $inst
-    continue
-  }
-  lassign [dict get $before $name] master location
-  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-    incr touched_insts
-    lappend moved $inst
-  }
-}
-set rerouted [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
-    dict set rerouted $name $net
-  }
-}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
+  set net_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set net_before [$net getName] [net_pins $net]
     }
   }
-}
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+  # Repair
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  remove_fillers
+  global_route -start_incremental
+  if {$electrical} {
+    repair_design
   }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+  }
+  # On extracted parasitics the hold margin covers only the new routes of
+  # the touched nets, so it is 2 ps rather than the stages' margin
+  if {$hold < 0} {
+    free_hold_cells
+    repair_timing -hold -hold_margin 2 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  }
+
+  # Legalize only the new and the resized cells; the others stay locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of every net whose pins changed or moved are rerouted
+  set touched_insts 0
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr touched_insts
+      lappend moved $inst
+      continue
+    }
+    lassign [dict get $before $name] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+      incr touched_insts
+      lappend moved $inst
+    }
+  }
+  set rerouted [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
+      dict set rerouted $name $net
+    }
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "eco: %d instances new, resized or moved; %d nets rerouted" $touched_insts [dict size $rerouted]]
+
+  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+
+  # The router can stop on a pin without an access point (DRT-1231) on a
+  # net that was not touched.  That net's wire is destroyed as well, and
+  # the route is run again.
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $build_dir/reports/eco_route_$attempt.log
+    set route_command [list detailed_route \
+      -output_drc $build_dir/reports/eco_drc.rpt \
+      -droute_end_iter $::env(ROUTE_END_ITERATION) \
+      -verbose 1]
+    if {![catch {tee -file $route_log $route_command} message]} {
+      break
+    }
+    set channel [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$attempt >= 3 || ![llength $pins]} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: $pin has no access point, its net is routed again"
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+  }
+  if {![design_is_routed -verbose]} {
+    error "eco: nets left unrouted"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+
+  report_cells eco
+  write_stage $::env(ECO_OUTPUT)
+  exit
 }
-puts [format "eco: %d instances new, resized or moved; %d nets rerouted" $touched_insts [dict size $rerouted]]
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-detailed_route \
-  -output_drc $build_dir/reports/eco_drc.rpt \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -verbose 1
-if {![design_is_routed -verbose]} {
-  error "eco: nets left unrouted"
+# ============================================================================
+# Passes
+# ============================================================================
+
+# Each pass judges the routed database at each corner alone, repairs what
+# is violated and routes the touched nets again, then extracts the result.
+# On top_route_3 one pass left 55 pins over the slew limit on nets that
+# its detailed route had made longer, so the result is judged again, for
+# at most three passes of repair.
+proc run_session {settings} {
+  exec env {*}$settings [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) [info script] \
+    >@ stdout 2>@ stderr
 }
 
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
+proc judge {source spef} {
+  set judged [dict create]
+  foreach name $::corners {
+    set result $::build_dir/reports/eco_judge_$name.txt
+    file delete -force $result
+    run_session [list ECO_JUDGE_CORNER=$name VIEW_CORNER=$name FLOW_CORNERS= ECO_SOURCE=$source ECO_SPEF=$spef]
+    set channel [open $result]
+    lassign [gets $channel] judged_corner judged_setup judged_hold judged_electrical
+    close $channel
+    if {$judged_corner ne $name || ![string is double -strict $judged_setup] ||
+        ![string is double -strict $judged_hold] || ![string is integer -strict $judged_electrical]} {
+      error "eco: unreadable result of the $name session in $result"
+    }
+    dict set judged $name [list $judged_setup $judged_hold $judged_electrical]
+  }
+  return $judged
+}
 
-report_cells eco
-write_stage 6_3_eco.odb
+# Setup and electrical repair run in a session of both corners.  Hold
+# repair runs in a session of the corner that misses alone, since with
+# both corners loaded the axi_clk checks read far too pessimistic (above)
+# and took 261 needless hold buffers on top_route_2.  Setup is repaired in
+# the first pass only, since a second full repair would move as many
+# cells again.
+set source 6_2_route.odb
+set spef $::env(ECO_SPEF)
+for {set pass 1} {1} {incr pass} {
+  set judged [judge $source $spef]
+  set setup 1e9
+  set electrical 0
+  set hold_corner ""
+  set hold 0.0
+  dict for {name result} $judged {
+    lassign $result corner_setup corner_hold corner_electrical
+    set setup [expr {min($setup, $corner_setup)}]
+    incr electrical $corner_electrical
+    if {$corner_hold < $hold} {
+      set hold $corner_hold
+      set hold_corner $name
+    }
+    puts [format "eco: %s at %s alone, setup %.1f ps, hold %.1f ps, %d electrical violations" \
+      $source $name $corner_setup $corner_hold $corner_electrical]
+  }
+  if {$pass > 1} {
+    set setup [expr {max($setup, 0.0)}]
+  }
+  if {$setup >= 0 && $hold >= 0 && !$electrical} {
+    puts "eco: nothing left to repair, $source passes as it is"
+    break
+  }
+  if {$pass > 3} {
+    puts "eco: violations remain after three passes, $source passes as it is"
+    break
+  }
+  set output 6_3_eco_pass$pass.odb
+  if {$setup < 0 || $electrical} {
+    puts "eco: pass $pass repairs setup and electrical violations at both corners"
+    run_session [list ECO_REPAIR=[list $setup 0.0 $electrical] ECO_SOURCE=$source ECO_SPEF=$spef \
+      ECO_OUTPUT=$output]
+  } else {
+    puts "eco: pass $pass repairs hold at $hold_corner alone"
+    run_session [list ECO_REPAIR=[list 0.0 $hold 0] ECO_SOURCE=$source ECO_SPEF=$spef \
+      ECO_OUTPUT=$output VIEW_CORNER=$hold_corner FLOW_CORNERS=]
+  }
+  set spef $build_dir/parasitics/6_3_eco_pass$pass.spef
+  exec env EXTRACT_SOURCE=$output EXTRACT_SPEF=$spef \
+    [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) \
+    $::env(SCRIPTS_DIR)/extract.tcl >@ stdout 2>@ stderr
+  set source $output
+}
+file copy -force $build_dir/$source $build_dir/6_3_eco.odb

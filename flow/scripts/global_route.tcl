@@ -27,8 +27,10 @@ global_route \
 estimate_parasitics -global_routing
 report_corner_timing grt_routed
 
-# Electrical repair on the routed parasitics
-repair_design
+# Electrical repair on the routed parasitics, with the margin that a level
+# hook may set in percent of each limit
+set margin [expr {[info exists ::repair_design_margin] ? $::repair_design_margin : 0}]
+repair_design -slew_margin $margin -cap_margin $margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_design.rpt
