@@ -515,6 +515,134 @@ the bands, no strap in them), and CI passed on that commit. It has not been
 built through routing; with the partition's own 0.47%, trial D's worst
 figure sums to 1.93% against 3%.
 
+9 Fourth run (top_route_4)
+==========================
+
+The fourth run builds the top from its floorplan with the grid of commit
+``370e38d`` and the clock tree, constraint and repair changes of commit
+``92c550b``, against the views of link_route_4. It ran with 8 threads
+(``make top-cts``, then ``make top-grt``).
+
+9.1 Clock gates
+---------------
+
+In top_route_3 the tree builder took the 43 clock gates of the core clock as
+sinks of a tree of their own and built a tree of up to four levels below
+each. The gates' clock pins were reached 85 ps ahead of their registers, and
+the delay buffers that balanced the branches missed by up to 80 ps. The
+worst enable path at sign-off lost 180 ps between its launching register and
+its gate::
+
+    0.4655 ^ u_datapath.g_port[3].u_queue.front_vl_select[1]$_DFFE_PP_/CLK (launch, behind _74178_)
+    1.2657 ^ _74203_/CLK (capture, 0.285 ns after the edge)
+   -0.0319   slack (VIOLATED)
+
+The tree hook now splits each gate into copies of at most 12 registers
+within 30 um (``flow/gyre_ltx/cts.tcl``), placed at their groups' centres
+and driving their registers directly, so that a gate stands where a leaf
+buffer would. The 43 gates became 566 copies of ICGx5 (LVT). Their clock
+pins hang on a net of their own, ``clknet_gates``, whose tree the builder
+balances in the same call as the register tree. ``cts_post.tcl`` then moves
+that tree's root to the clock port and puts buffers ahead of it until the
+gated registers are clocked with the ungated ones. The stage's log::
+
+    cts: 43 core clock gates split into 566 on clknet_gates
+    cts: gate tree built, gate clock pins 287.8 ps mean (262.6 to 339.3), gated registers 327.9 ps mean (296.6 to 384.1), ungated 421.2 ps mean (407.1 to 452.9)
+    cts: 4 buffers ahead of the gate tree, gate clock pins 384.7 ps mean (359.5 to 436.2), gated registers 424.8 ps mean (393.4 to 481.0), ungated 422.1 ps mean (408.0 to 453.8)
+    cts: gate clock pins 402.9 ps mean (377.7 to 454.5), gated registers 443.0 ps mean (411.7 to 499.3), ungated 443.8 ps mean (430.8 to 476.6)
+
+A first try hung each copy on the net that feeds the nearest leaf buffer.
+That net is a level-4 net of the register tree, about 16 of which fed 230
+leaves, and 764 copies (groups of 20 um) overloaded them: the hook stopped
+with no net left. A second try built the gate tree with a second call of the
+tree builder, which stopped on its characterization (CTS-0065).
+
+The worst enable path after the tree stage's repair, at SS on placement
+estimates, now loses 79 ps (the copy's own 42 ps and 37 ps between two leaves
+of the gate tree)::
+
+    439.9 ^ _74196_/GCLK (ICGx5_ASAP7_75t_L)
+    440.1 ^ u_datapath.g_port[1].u_queue.front_vl_select[4]$_DFFE_PP_/CLK (launch)
+   1341.3 ^ _74185_/CLK (capture, 360.9 ps after the edge)
+     14.8   slack (MET)
+
+9.2 SRAM clocks and late leaves
+-------------------------------
+
+A trial tree stage on an earlier placement of this run, with the SRAM pins
+still on the register tree and the constraints before ``set_max_transition``,
+had 2.4% of the ungated registers clocked 90 ps late, all below one level-4
+net of the register tree. That net carried the clock pin of port 1's
+flowset SRAM (25 fF) besides 12 leaf buffers, 76 to 81 fF in all, and its
+edge reached the far leaf buffers, 77 um away, at 160 ps. The SRAMs'
+pins now have a buffer each beside the pin, fed through a tap buffer beside
+the chosen net's driver with repeaters at most 100 um apart, and each pin is
+timed and aimed again until it lies within 12 ps of its target, 20 ps ahead
+of the core registers (40 ps before, which put the SRAMs 52.1 ps ahead of the
+top's registers at SS after routing, against a 49 ps window). The pins were
+reached at 410.5, 398.1, 399.2 and 407.8 ps against 406.8 ps, two of them at
+the second try. Clock arrivals at the registers at SS, placement estimates,
+before and after:
+
+=======================  ==========  ==========  ==========  ==========
+Registers                Count       Median      95%         Latest
+                                     (ps)        (ps)        (ps)
+=======================  ==========  ==========  ==========  ==========
+Ungated, trial           2,739       435.5       485.0       529.1
+Ungated, top_route_4     2,739       440.0       456.5       472.7
+Gated, trial             5,881       437.0       457.2       468.4
+Gated, top_route_4       5,881       441.9       484.7       498.0
+=======================  ==========  ==========  ==========  ==========
+
+9.3 Constraints and hold
+------------------------
+
+The partitions' views carry no slew limit on their pins, so neither level
+saw the 411 ps edge that the top's ``scan_in[14]`` route gave partition 3's
+first cell (section 6.4). The top's constraints now set the cells' limit of
+320 ps on every net (``set_max_transition``), which the flow's repair and
+sign-off both read.
+
+Flat timing read up to 20 ps less hold at the partitions' inputs than the
+top did against the views. The same run with 28 ps of hold uncertainty at
+the partitions' clock pins in the flow's constraints inserted 11,449 hold
+buffers at the tree stage, where placement estimates read these inputs far
+below their routed hold. The margin now applies in the post-route repair
+only (``flow/gyre_ltx/eco.tcl``), on extracted parasitics, in a session of
+the fast corner alone.
+
+The tree stage still inserted 8,272 hold buffers (2,063 in top_route_3):
+7,073 end at a scan flop's SI pin, where the chain's previous flop, placed
+beside it, may hang on the other tree. The flow repairs shift hold with a
+20 ps margin, and a scan input with no logic in front needs a buffer for
+nearly any skew that delays its capture. The level has 60,902 cells after
+the stage (61,729 in top_route_3), 9.0% SLVT, 59% utilization.
+
+=====================  ============  ===========  ============  ===========
+Stage                  Setup SS      Hold SS      Setup FF      Hold FF
+                       (ps)          (ps)         (ps)          (ps)
+=====================  ============  ===========  ============  ===========
+Tree, no repair        -191.9        -142.6       +158.7        -115.7
+After tree repair      +11.7         +20.4        +173.0        -20.8
+=====================  ============  ===========  ============  ===========
+
+The one hold miss left at FF, ``scan_in[16]`` into
+``u_axi_slave.write_data_q[5]``, is the two-corner session's ``axi_clk``
+pessimism of section 5 (the ECO's judging sessions read it one corner at a
+time).
+
+9.4 Global route, ECO and electrical repair
+-------------------------------------------
+
+The top's electrical repair at global route leaves 20% of each limit
+(``flow/gyre_ltx/grt.tcl``), since the post-route repair of top_route_3
+rerouted its nets longer than estimated and left 55 pins over the slew
+limit. The post-route stage (``flow/scripts/eco.tcl``) now judges, repairs,
+routes and extracts again for at most three passes. Tried on a copy of
+link_route_4's routed database at 900 ps, it judged setup at -33.1 ps, and
+its detailed route stopped on DRT-1231 at a scan enable pin of a net it had
+not touched; the stage rerouted that net and carried on.
+
 8 Not checked
 =============
 

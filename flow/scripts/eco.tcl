@@ -86,6 +86,9 @@ if {[info exists ::env(ECO_REPAIR)]} {
   remove_fillers
   global_route -start_incremental
   if {$electrical} {
+    if {[llength [info procs level_eco_repair]]} {
+      level_eco_repair
+    }
     repair_design
   }
   if {$setup < 0} {
