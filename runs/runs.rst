@@ -28,6 +28,7 @@ top_route_2                 gyre_ltx    groute     -106.3      -819.3      -70.6
 top_route_2 (routed)        gyre_ltx    sign-off   -99.0       -1749       +6.9    0         0       96,097 die
 top_route_3                 gyre_ltx    groute     +7.1        0           -43.3   0         n/r     96,097 die
 top_route_3 (routed)        gyre_ltx    sign-off   -31.9       -1301       +4.1    0         0       96,097 die
+top_route_4                 gyre_ltx    groute     -31.3       -48.0       -5.1    0         n/r     96,097 die
 ==========================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and

@@ -631,8 +631,42 @@ The one hold miss left at FF, ``scan_in[16]`` into
 pessimism of section 5 (the ECO's judging sessions read it one corner at a
 time).
 
-9.4 Global route, ECO and electrical repair
--------------------------------------------
+9.4 Global route
+----------------
+
+Global routing used 16.2% of the resources with no overflow (19.2% on M6,
+0.54% on M7; 752,946 um of wire), against 15.6% in top_route_3. The level
+had 61,146 cells after the stage, 9.2% SLVT, at 59% utilization. The picture
+is ``pictures/top_route_4_grt.png``.
+
+==================  ============  ===========  ============  ===========  ========
+Stage               Setup SS      Hold SS      Setup FF      Hold FF      Overflow
+                    (ps)          (ps)         (ps)          (ps)
+==================  ============  ===========  ============  ===========  ========
+Global route        -47.7         +11.7        +153.3        -7.0         0
+After route repair  -31.3         +22.9        +152.0        -5.1         0
+==================  ============  ===========  ============  ===========  ========
+
+Four endpoints miss setup at SS (TNS -48.0 ps). The worst two are the scan
+inputs of partitions 3 and 2, whose nets from ``scan_in[15]`` and
+``scan_in[10]`` run their last 212 um unbuffered, so the pins see 448 and
+490 ps edges; repair left these among its four slew misses::
+
+     1   43.9   24.8   51.9 1054.4 v place14771/Y (BUFx6f_ASAP7_75t_SL)
+               448.1  149.9 1204.3 v u_link3/scan_in[3] (gyre_link)
+                             -31.3   slack (VIOLATED)
+
+The other two (-6.0 and -2.1 ps) run from ``u_regs.idle_gap[10]`` into
+``u_datapath.window_low``. The hold miss at FF is again ``scan_in[16]`` into
+``u_axi_slave``, read in the two-corner session. Detailed routing was
+started on this database, since the four misses are two classes that the
+post-route stage repairs: the top's ECO hook now puts repeaters on nets into
+the partitions' north-edge inputs whose drivers are over 100 um away and
+whose pins are within 10% of the slew limit (tried on this database: 12
+repeaters on 4 nets, partitions 2 and 3's scan inputs).
+
+9.5 ECO and electrical repair
+-----------------------------
 
 The top's electrical repair at global route leaves 20% of each limit
 (``flow/gyre_ltx/grt.tcl``), since the post-route repair of top_route_3
