@@ -14,13 +14,17 @@ AXI4-Lite. The block is designed for 1.02 GHz in its first speed bin and
 
 The design is **not signed off**. RTL freeze is declared at commit `cbbf34f`.
 The partition signs off: `SIGNOFF PASS gyre_link` on run link_route_4. The
-top's latest run, top_route_3 (flow of commit `726bfde`, partition views of
-link_route_4), is routed to GDS and every check of `signoff` has run on its
-final database and GDS: it fails setup at SS (-31.9 ps), clock slew at one
-pin, port skew and slew, and static IR drop (5.87%), listed in
-`signoff/pending`. A new top grid (commit `370e38d`) read 1.46% in a trial
-on an earlier routed database but has not been built through routing. The
-timing ECO to 1.0625 GHz has not been started.
+top's last signed-off run, top_route_3 (flow of commit `726bfde`, partition
+views of link_route_4), is routed to GDS and every check of `signoff` has
+run on its final database and GDS: it fails setup at SS (-31.9 ps), clock
+slew at one pin, port skew and slew, and static IR drop (5.87%), listed in
+`signoff/pending`. The next run, top_route_4 (flow of commit `1d29a99`: the
+grid of commit `370e38d`, clock gates split beside their registers on a tree
+of their own, buffered SRAM clocks, a slew limit on every net and a
+post-route repair in passes), has reached global route with no overflow and
+setup -31.3 ps on four endpoints that its post-route stage is built to
+repair; it has not been routed or signed off. The timing ECO to 1.0625 GHz
+has not been run.
 
 ## Targets and results
 
@@ -120,17 +124,21 @@ Open, as listed in `signoff/pending` and in `runs/`:
   their clock gates' enables, whose clock pins are reached 180 ps before the
   registers), clock slew 61.6 ps at one pin at TT, port skew (61.0 ps on 48
   port registers against 49), slew on 55 pins at SS, and static IR drop
-  5.87% against 2% over the partitions. The grid of commit `370e38d` is for
-  the next run.
+  5.87% against 2% over the partitions. top_route_4 addresses each class at
+  its cause (runs/top_route.rst, section 9) and is being routed.
 - Own targets: the top SRAMs' arrival across the levels at SS (52.1 ps
   early) and the summed IR drop (6.34%).
 - Flat timing: func setup -102.5 ps at SS from `scan_in[14]` into
   partition 3, and hold -4.9 ps at FF from the crossbar into partition 2,
-  both passing at the levels alone.
+  both passing at the levels alone. The first comes from a 411 ps edge on
+  the top's route into the partition, the second from the partition's views,
+  which give each input one hold value at an ideal clock edge without the
+  partition's derates (runs/top_route.rst, section 6.4).
+- A clean `make signoff` in one go has not been run.
 - Mutants #98 of the top (link fields loaded while `lnk_valid` is low) and
   #28 of the partition (`cfg_rdata` driven while `cfg_ack` is low) survive.
   Each changes an output only in cycles in which the Gyre-LTX Interface and
   Register Guide leaves its value free (sections 4.1 and 7), so no testbench
   written from the specification can catch them. Both mutant checks pass,
   so they stand in `signoff/pending` under the project's own keys.
-- The timing ECO to 941 ps and its sign-off configuration.
+- The timing ECO to 941 ps has not been run on a signed-off base.
