@@ -27,6 +27,10 @@ help:
 	@echo "make link-early        signoff run --early on the placed database"
 	@echo "make link-check        floorplan and scan targets on the placed database"
 	@echo "make link-image        layout picture of the routed (else placed) database"
+	@echo "make link-eco-rounds   timing ECO rounds to 941.2 ps on the frozen routed database"
+	@echo "make link-eco-final    the last round's database, netlist, SPEF and GDS in build/gyre_link_eco"
+	@echo "make link-eco-handoff  the ECO database, GDS and its views at 941.2 ps"
+	@echo "make link-eco-roundN   rounds up to roundN only"
 	@echo "make model             Murphi models of the link protocol and the flowset pipeline"
 	@echo "make signoff           every level to GDS, sign-off, own scripts and flat timing"
 	@echo "make own-checks        scan flush, four-state check and targets on the routed databases"
@@ -38,6 +42,15 @@ link-%:
 
 top-%:
 	@$(LEVEL_MAKE) DESIGN=gyre_ltx $*
+
+# Timing ECO rounds of a level, on its frozen routed database
+ECO_MAKE := $(MAKE) --no-print-directory -f eco/eco.mk
+
+link-eco-%:
+	@$(ECO_MAKE) DESIGN=gyre_link eco-$*
+
+top-eco-%:
+	@$(ECO_MAKE) DESIGN=gyre_ltx eco-$*
 
 # ============================================================================
 # Protocol models (outside CI)

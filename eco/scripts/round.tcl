@@ -1,0 +1,266 @@
+# ============================================================================
+# round.tcl  One timing ECO round on a routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/common.tcl
+
+set ::clock_tree_built 1
+set input_dir $::env(ECO_INPUT_DIR)
+set round_script $::env(ECO_ROUND_SCRIPT)
+set round [file rootname [file tail $round_script]]
+
+# ============================================================================
+# Sessions
+# ============================================================================
+
+# A routed database at the ECO period on its own extraction, at every
+# loaded corner
+proc load_routed {dir} {
+  read_db $dir/7_final.odb
+  read_constraints
+  foreach name $::corners {
+    if {[llength $::corners] > 1} {
+      read_spef -corner $name $dir/parasitics/7_final.spef
+    } else {
+      read_spef $dir/parasitics/7_final.spef
+    }
+  }
+}
+
+# Each corner is judged in a session of its own, as sign-off times it
+# (ECO_STEP judge, with ECO_JUDGE before for the input or after for the
+# round's result).  The report's first line goes to the log.
+set step $::env(ECO_STEP)
+if {$step eq "judge"} {
+  set when $::env(ECO_JUDGE)
+  load_routed [expr {$when eq "before" ? $input_dir : $build_dir}]
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+
+  set report $build_dir/reports/judge_${when}_$corner.rpt
+  set channel [open $report w]
+  puts $channel [format "# %s %s at %s ps (%s): setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d slew, %d capacitance" \
+    $round $when $::clock_period_ps $corner $setup_wns $setup_tns $hold_wns $hold_tns $slew $capacitance]
+  close $channel
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -violators >> $report
+  puts [exec head -n 1 $report]
+  exit
+}
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+# The edits, legalization and global route of the touched nets are written
+# to edit.odb; routing follows in sessions of their own (ECO_STEP route).
+if {$step eq "edit"} {
+  load_routed $input_dir
+
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getName /]
+    }
+    return [lsort $pins]
+  }
+  set net_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set net_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # The clock tree is frozen.  Its nets are marked dont_touch during the
+  # edits, and its cells are checked after them; marking the cells too makes
+  # the resizer stop (RSZ-3006) where it buffers a net into a clock gate's
+  # enable.  Registers and clock gates cannot be resized, because every SDF*
+  # and ICG* cell is dont_use.
+  set clock_nets {}
+  set clock_cells [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend clock_nets $net
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      dict set clock_cells [[$iterm getInst] getName] 1
+    }
+  }
+  puts "$round: [llength $clock_nets] clock nets held, [dict size $clock_cells] cells on them"
+
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  remove_fillers
+  global_route -start_incremental
+
+  source $round_script
+
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+
+  # Only new and resized cells move; the others stay locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Touched instances, fill aside
+  set touched [dict create added {} removed {} resized {} moved {}]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master]} {
+      continue
+    }
+    if {![dict exists $before $name]} {
+      dict lappend touched added $name
+      continue
+    }
+    lassign [dict get $before $name] old_master old_location
+    if {$old_master ne $master} {
+      dict lappend touched resized $name
+    } elseif {$old_location ne [$inst getLocation]} {
+      dict lappend touched moved $name
+    }
+  }
+  dict for {name record} $before {
+    if {![string match FILLER* [lindex $record 0]] && [$block findInst $name] eq "NULL"} {
+      dict lappend touched removed $name
+    }
+  }
+
+  # Wires of every net whose pins changed or moved are rerouted
+  set rerouted [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
+      dict set rerouted $name $net
+    }
+  }
+  foreach name [concat [dict get $touched added] [dict get $touched resized] [dict get $touched moved]] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  set clock_touched {}
+  foreach kind {removed resized moved} {
+    foreach name [dict get $touched $kind] {
+      if {[dict exists $clock_cells $name]} {
+        lappend clock_touched $name
+      }
+    }
+  }
+  if {[llength $clock_touched]} {
+    error "$round: clock tree cells changed: [lrange $clock_touched 0 20]"
+  }
+
+  set channel [open $build_dir/reports/touched.txt w]
+  set count 0
+  foreach kind {added removed resized moved} {
+    set names [dict get $touched $kind]
+    incr count [llength $names]
+    puts $channel [format "%-8s %5d  %s" $kind [llength $names] [lsort -dictionary $names]]
+  }
+  puts $channel [format "%-8s %5d" touched $count]
+  puts $channel [format "%-8s %5d" rerouted [dict size $rerouted]]
+  close $channel
+  puts [format "%s: %d instances touched, %d nets rerouted" $round $count [dict size $rerouted]]
+
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
+  write_stage edit.odb
+  exit
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+if {$step ne "route"} {
+  error "round: unknown step $step"
+}
+
+# An untouched pin can lose its access point when the router runs again on
+# a routed block (DRT-1231).  The controller then lists the pin in
+# route_pins.txt, and its net is routed again too.
+read_db $build_dir/edit.odb
+set block [ord::get_db_block]
+set pins_file $build_dir/reports/route_pins.txt
+if {[file exists $pins_file]} {
+  set channel [open $pins_file]
+  foreach pin [split [string trim [read $channel]] "\n"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$round: no instance for pin $pin of route_pins.txt"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "$round: [$net getName] routed again for $pin"
+  }
+  close $channel
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route \
+  -output_drc $build_dir/reports/route_drc.rpt \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -verbose 1
+if {![design_is_routed -verbose]} {
+  error "$round: nets left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches from the wires that the session holds
+report_cells $round
+write_stage 7_final.odb
+write_def $build_dir/7_final.def
+write_verilog $build_dir/7_final.v
+file mkdir $build_dir/parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/parasitics/7_final.spef
