@@ -17,8 +17,8 @@ Module           Instances                           Outline     SRAMs per copy
                  top, link ``k`` in ``u_linkk``      124.2
 ===============  ==================================  ==========  ================
 
-Outlines are in micrometres, from the trial placement, and may move until RTL freeze, which
-has not been declared. The chip instantiates ``gyre_ltx`` only.
+Outlines are in micrometres and are fixed since RTL freeze. The chip
+instantiates ``gyre_ltx`` only.
 
 2 Clocks
 ========
@@ -121,12 +121,25 @@ views only.
 8 Hand-Off Views
 ================
 
-Each level is delivered with the views below, for the base bin and, after the
-ECO rounds, for the final bin. ``make link-handoff`` and ``make top-handoff``
-build each level to its routed database and GDS (``build/LEVEL/7_final.odb``
-and ``7_final.gds``) and write the other views into ``build/LEVEL/views/``.
-Each Liberty view is written in a session that loads its corner alone, from
-constraints without a driving cell on the clock port.
+Each level is delivered with the views below, once for each speed bin. The
+first bin's views come from the level's signed-off routed database, and the
+second bin's from the same database after its ECO rounds. Each Liberty view
+is written in a session that loads its corner alone, from constraints
+without a driving cell on the clock port. The make targets and folders are
+listed below.
+
+=====================  ===================================  ================================
+Bin                    Targets                              Folder
+=====================  ===================================  ================================
+First, 980.4 ps        ``make link-handoff``,               ``build/gyre_link``,
+                       ``make top-handoff``                 ``build/gyre_ltx``
+Second, 941.2 ps       ``make link-eco-handoff``,           ``build/gyre_link_eco``,
+                       ``make top-eco-handoff``             ``build/gyre_ltx_eco``
+=====================  ===================================  ================================
+
+Each folder holds the routed database and GDS (``7_final.odb`` and
+``7_final.gds``) and the other views in ``views/``. The top's second-bin
+targets read the partition's second-bin views. The views are listed below.
 
 =========  =============================  ==========================================
 View       Levels                         Content
@@ -140,6 +153,10 @@ Netlist    ``gyre_link``, ``gyre_ltx``    Verilog after scan stitching and routi
 SPEF       ``gyre_link``, ``gyre_ltx``    Parasitics, one file for each corner
 SDC        ``gyre_link``, ``gyre_ltx``    Constraints by mode (func, shift)
 =========  =============================  ==========================================
+
+The SRAMs have typical-only timing views, which every corner uses with 10%
+derate each way. Every Liberty arc and every timing figure that passes
+through an SRAM is therefore an estimate, in both bins.
 
 Flat timing of the chip reads the top's netlist and SPEF with each partition's
 netlist and SPEF under its instance.
@@ -159,9 +176,34 @@ insertion.
 ===================
 
 The first bin is signed off at 980.4 ps and ships first. The second bin at
-941.2 ps is reached in timing ECO rounds on the routed databases, which resize
-cells and swap their flavour on at most 3% of each level's instances. Each
-round is proved equivalent to the frozen netlist. Outlines, pins, macros,
-power grid and clock tree do not change, so the LEF views of both bins are the
-same. The GDS, netlist, Liberty and SPEF views differ. The port budgets are
-shares of the period, so the same constraints serve both bins.
+941.2 ps is reached in timing ECO rounds on the routed databases. The rounds
+resize cells, swap their flavour, and add buffers and inverter pairs on data
+nets, on at most 3% of each level's instances. Each round is proved
+equivalent to the frozen netlist. Outlines, pins, macros, power grid and
+clock tree do not change, so the LEF views of both bins are the same. The
+GDS, netlist, Liberty and SPEF views differ.
+
+The second bin's constraints are copies of the first bin's at 941.2 ps. At
+each partition port the budget outside is the larger of the specification's
+share (Gyre-LTX Specification, section 7.4) and the first bin's, listed
+below. The top's budgets are the specification's shares in both bins.
+
+========================================  ==========  ===========
+Partition ports                           First bin   Second bin
+========================================  ==========  ===========
+``xb_`` inputs                            40%         50%
+``cr_`` outputs                           65%         65%
+``cfg_`` inputs and outputs               50%         65%
+``rst_sync_n``                            50%         65%
+``lnk_`` outputs                          44%         44%
+``rev_`` inputs                           39.5%       39.5%
+``scan_``, ``scan_en``, ``test_mode``     50%         50%
+Every port in shift mode                  40%         45.156%
+========================================  ==========  ===========
+
+The partition's second-bin database signs off at 941.2 ps with setup
++30.1 ps at the slow corner and hold +4.3 ps at the fast corner, one buffer
+added to the first bin's database (run link_eco_r1 of the Gyre-LTX Run
+Register). Its hold margin at the ports is that of the first bin, so the
+hold of the ``xb_`` and ``rev_`` inputs across the levels is judged by flat
+timing in both bins. The top's ECO rounds have not been run.

@@ -1247,8 +1247,9 @@ keep-outs, pin sides, macro orientation, chains and routing layers).
 The frozen netlist is signed off at 980.4 ps (1.02 GHz), the first speed bin.
 The second bin at 941.2 ps (1.0625 GHz) is reached in timing ECO rounds on the
 routed databases of each level. Outlines, pins, macros, power grid and clock
-tree stay as they are, and the rounds only resize cells and swap their
-flavour, on at most 3% of each level's instances. Each round is proved
+tree stay as they are. The rounds resize cells, swap their flavour, clone
+gates, and add buffers and inverter pairs on data nets, on at most 3% of each
+level's instances, and at most 25% of each level's cells may be SLVT. Each round is proved
 equivalent to the frozen netlist and signed off with the same limits, and its
 WNS, TNS and instances touched are recorded. The frozen RTL and scripts stay
 unchanged, so the base database can always be rebuilt, and each ECO has its

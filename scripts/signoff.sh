@@ -31,6 +31,10 @@ step() {
 step link_flow make --no-print-directory link-handoff THREADS="$threads"
 step link_signoff signoff run signoff/gyre_link.toml -j "$jobs" $record
 
+# The partition's second bin: ECO rounds on its signed-off database
+step link_eco_flow make --no-print-directory link-eco-handoff THREADS="$threads"
+step link_eco_signoff signoff run signoff/gyre_link_eco.toml -j "$jobs" $record
+
 step top_flow make --no-print-directory top-handoff THREADS="$threads"
 step top_signoff signoff run signoff/gyre_ltx.toml -j "$jobs" $record
 

@@ -23,14 +23,16 @@ grid of commit `370e38d`, clock gates split beside their registers on a tree
 of their own, buffered SRAM clocks, a slew limit on every net and a
 post-route repair in passes), has reached global route with no overflow and
 setup -31.3 ps on four endpoints that its post-route stage is built to
-repair; it has not been routed or signed off. The timing ECO to 1.0625 GHz
-has not been run.
+repair; it has not been routed or signed off. The partition's timing ECO to
+1.0625 GHz signs off: `SIGNOFF PASS gyre_link_eco` on run link_eco_r1, one
+buffer added to the database of link_route_4. The top's ECO has not been
+started.
 
 ## Targets and results
 
 The figures come from the runs named in the last column, recorded in `runs/`,
-on the frozen RTL of commit `cbbf34f`. Sign-off figures are at 980 ps on
-extracted parasitics with 5% OCV and 10% on the typical-only SRAM views, so
+on the frozen RTL of commit `cbbf34f`. Sign-off figures are at 980 ps, or
+941.2 ps where the row says so, on extracted parasitics with 5% OCV and 10% on the typical-only SRAM views, so
 every figure that rests on an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -40,7 +42,8 @@ every figure that rests on an SRAM is an estimate.
 | Setup at 980.4 ps, top | WNS >= 0 | -31.9 ps, 116 endpoints, head queue registers to their clock gates' enables; outputs pass | top_route_3 sign-off |
 | Hold at 980.4 ps, top | WNS >= 0 | +4.1 ps (FF) | top_route_3 sign-off |
 | Flat timing of the block | as each level | func: setup -102.5 ps at SS (`scan_in[14]` into partition 3), hold -4.9 ps at FF (crossbar into partition 2); shift agrees with the levels | `scripts/flat_timing.sh` on top_route_3 and link_route_4 |
-| Setup at 941 ps (1.0625 GHz, by ECO) | WNS >= 0 after ECO | not run: the timing ECO has not started | |
+| Setup at 941.2 ps (1.0625 GHz, by ECO), partition | WNS >= 0 after ECO | +30.1 ps (func, SS), hold +4.3 ps (FF); 1 of 13,655 instances touched | link_eco_r1, sign-off |
+| Setup at 941.2 ps (1.0625 GHz, by ECO), top | WNS >= 0 after ECO | not run: the top's ECO has not started | |
 | Throughput, four links | 1,088 Gb/s | 1,088.2 Gb/s in both measuring windows | bench run workload |
 | SLVT share | at most 25% of cells | gyre_link 3.3%, gyre_ltx 9.7% | `make targets` on link_route_4 and top_route_3 |
 | Partition starting utilization | 54% | 53.4% at floorplan, 57.5% routed | link_trial_placement, link_route_4 |
@@ -105,7 +108,10 @@ and failed steps. `CI_JOBS` sets the cores of each sign-off run (8) and
 `make link-STAGE` and `make top-STAGE` for the stages synth, floorplan, gpl,
 place, cts, grt, route, eco and final (each stage is redone only when the
 content of its inputs changes), `make link-handoff` and `make top-handoff`
-(routed database, GDS and views), `make model` (protocol models, outside CI).
+(routed database, GDS and views), `make link-eco-rounds`,
+`make link-eco-final` and `make link-eco-handoff` (timing ECO rounds to
+941.2 ps on the signed-off database, its result in `build/gyre_link_eco`
+and its views; `top-eco-*` likewise for the top), `make model` (protocol models, outside CI).
 
 ## Status
 
@@ -141,4 +147,6 @@ Open, as listed in `signoff/pending` and in `runs/`:
   Register Guide leaves its value free (sections 4.1 and 7), so no testbench
   written from the specification can catch them. Both mutant checks pass,
   so they stand in `signoff/pending` under the project's own keys.
-- The timing ECO to 941 ps has not been run on a signed-off base.
+- The top's timing ECO to 941.2 ps and its sign-off configuration. The
+  partition's second-bin hold margin at its ports (+4.3 ps at FF) is that
+  of the first bin.
