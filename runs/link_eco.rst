@@ -133,6 +133,13 @@ passed with the same 32 CRC compare points resting on random cycles as in
 the first bin. DRC passed on 36 of the die's 130 windows (16,377 stock
 markers), as in run link_route_4.
 
+The round was run a second time from a clean round folder with ``make
+link-eco-handoff THREADS=4``. It met the same DRT-1231 stop, routed in the
+second attempt again, and wrote a DEF and a netlist equal to the signed-off
+ones. The views of ``build/gyre_link_eco/views`` were written from it; its
+LEF equals the first bin's, and its slow Liberty differs from the first
+bin's in 2,115 table rows, by at most 0.8 ps.
+
 5 Not done
 ==========
 
