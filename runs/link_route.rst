@@ -296,3 +296,25 @@ was not examined further. Hold at FF fell to +4.6 ps; that path was not
 examined, and flat timing has not run on this run's views. The figures are sign-off's, at 980 ps on extracted
 parasitics; every figure on an SRAM path rests on the typical-only views and
 is an estimate. The layout picture is ``pictures/link_route_4.png``.
+
+9 Port budgets of the specification (link_route_4)
+==================================================
+
+The partition's constraints and sign-off configuration gave the top 40% of
+the period at the ``xb_`` inputs, 50% at the ``cfg_`` ports and
+``rst_sync_n``, and 40% at every port in shift mode, where the Gyre-LTX
+Specification (section 7.4) gives 50%, 65% and 45.156%. They now take the
+specification's shares (``constraints/gyre_link/func.sdc``, ``shift.sdc`` and
+the ``[[timing.port]]`` entries of ``signoff/gyre_link.toml``); the ``lnk_``,
+``rev_``, test and scan ports already took more than their shares. The
+routed database of link_route_4, built with the old shares, was signed off
+again with the new ones (``--only
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``)::
+
+    PASS  slack        36 of 36 items passed, 90 s
+    PASS  clocks       10 of 10 items passed, 173 s
+    figures: period_ns=0.98 setup_slack_ns=0.046939 hold_slack_ns=0.00455 timed_endpoints=9482
+
+Setup (+46.9 ps) and hold (+4.6 ps) are unchanged, since neither worst path
+runs from a port. The partition's flow has not been rerun with the new
+shares; the database stands as link_route_4 built it.

@@ -75,7 +75,7 @@ reason = "the partition's RTL holds no clock gate of its own, and the gates that
 [[timing.port]]
 name       = ["xb_*"]
 modes      = ["func"]
-input_pct  = [0.0, 40.0]          # top's crossbar output register across the channel
+input_pct  = [0.0, 50.0]          # top's crossbar output register across the channel
 
 [[timing.port]]
 name       = ["cr_*"]
@@ -85,8 +85,13 @@ output_pct = [0.0, 65.0]          # added by the top's credit counters in the al
 [[timing.port]]
 name       = ["cfg_*"]
 modes      = ["func"]
-input_pct  = [0.0, 50.0]          # register bus, registered on both sides
-output_pct = [0.0, 50.0]
+input_pct  = [0.0, 65.0]          # register bus from the west end of the strip
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name       = ["rst_sync_n"]
+modes      = ["func"]
+input_pct  = [0.0, 65.0]          # from the reset synchronizer at the west end
 
 [[timing.port]]
 name       = ["lnk_*"]
@@ -107,8 +112,8 @@ output_pct = [0.0, 50.0]
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct  = [0.0, 45.156]
+output_pct = [0.0, 45.156]
 
 [[timing.port]]
 name       = ["*"]

@@ -67,8 +67,9 @@ set outside [at_mean_arrival clk]
 # Crossbar input (xb_)
 # ============================================================================
 
-# The top's crossbar output register across the channel
-set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports xb_*]
+# The top's crossbar output register across the channel, half the cycle
+# on each side
+set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports xb_*]
 set_input_delay {*}$outside -min 0 [get_ports xb_*]
 
 # ============================================================================
@@ -86,9 +87,12 @@ set_output_delay {*}$outside -min 0 [get_ports cr_*]
 
 set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
-set_input_delay {*}$outside -max [expr {0.50 * $period}] $cfg_inputs
+
+# Registered at the west end of the strip, so most of the cycle is left to
+# the top
+set_input_delay {*}$outside -max [expr {0.65 * $period}] $cfg_inputs
 set_input_delay {*}$outside -min 0 $cfg_inputs
-set_output_delay {*}$outside -max [expr {0.50 * $period}] $cfg_outputs
+set_output_delay {*}$outside -max [expr {0.65 * $period}] $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
 
 # ============================================================================
@@ -113,8 +117,10 @@ set_input_delay {*}$outside -min 0 [get_ports rev_*]
 # Reset, test and scan
 # ============================================================================
 
-set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {rst_sync_n scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_sync_n scan_en test_mode}]
+set_input_delay {*}$outside -max [expr {0.65 * $period}] [get_ports rst_sync_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_sync_n]
+set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_out*]

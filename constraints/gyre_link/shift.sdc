@@ -53,7 +53,7 @@ set outside [at_mean_arrival clk]
 # ============================================================================
 
 set timed_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max [expr {0.40 * $period}] $timed_inputs
+set_input_delay {*}$outside -max [expr {0.45156 * $period}] $timed_inputs
 set_input_delay {*}$outside -min 0 $timed_inputs
-set_output_delay {*}$outside -max [expr {0.40 * $period}] [all_outputs]
+set_output_delay {*}$outside -max [expr {0.45156 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
