@@ -29,6 +29,7 @@ top_route_2 (routed)        gyre_ltx    sign-off   -99.0       -1749       +6.9 
 top_route_3                 gyre_ltx    groute     +7.1        0           -43.3   0         n/r     96,097 die
 top_route_3 (routed)        gyre_ltx    sign-off   -31.9       -1301       +4.1    0         0       96,097 die
 top_route_4                 gyre_ltx    groute     -31.3       -48.0       -5.1    0         n/r     96,097 die
+top_route_4 (routed)        gyre_ltx    route      -36.9       n/a         -4.1    0         0       96,097 die
 link_eco_r0 (941.2 ps)      gyre_link   sign-off   +8.1        0           +4.6    0         0       11,268 die
 link_eco_r1 (941.2 ps)      gyre_link   sign-off   +30.1       0           +4.3    0         0       11,268 die
 ==========================  ==========  =========  ==========  ==========  ======  ========  ======  ============
@@ -42,4 +43,7 @@ records are in this folder under the run names; link_route_2 to
 link_route_4 are sections of link_route.rst, and top_route_2 of
 top_route.rst. Runs link_eco_r0 and link_eco_r1 are the frozen database
 of link_route_4 and its first ECO round, both at 941.2 ps, in the record of
-run link_eco.
+run link_eco. The row top_route_4 (routed) gives the judging sessions of the
+post-route stage on the extracted routed database, which report no TNS
+(``n/a``) and read hold at FF with 20 ps of extra margin at the partitions'
+inputs.

@@ -665,7 +665,35 @@ the partitions' north-edge inputs whose drivers are over 100 um away and
 whose pins are within 10% of the slew limit (tried on this database: 12
 repeaters on 4 nets, partitions 2 and 3's scan inputs).
 
-9.5 ECO and electrical repair
+9.5 Detailed route
+------------------
+
+Detailed routing took 1 h 51 min with 8 threads (peak 27.2 GB) and ended
+with no violation after nine passes (24,839 after the first, then 5,549,
+4,706, 560, 64, 14, 7, 2 and 0); 656,484 um of wire and 670,857 vias.
+
+The post-route stage judged the routed database on its extraction, one
+corner a session (the partitions' inputs with the 20 ps of extra hold
+margin)::
+
+    eco: 6_2_route.odb at SS alone, setup -36.9 ps, hold -0.1 ps, 26 electrical violations
+    eco: 6_2_route.odb at FF alone, setup 143.0 ps, hold -4.1 ps, 52 electrical violations
+    eco: pass 1 repairs setup and electrical violations at both corners
+    eco: 12 repeaters on 4 nets into the partitions
+    eco: 162 instances new, resized or moved; 508 nets rerouted
+
+The worst setup path at SS runs from ``u_datapath.sweep_busy``, an ungated
+register clocked at 462.9 ps, into ``u_datapath.g_port[0].u_flowset.f2_pick[0]``,
+a gated one clocked at 402.2 ps; 61 ps of the clock's spread stand against it.
+The launching register hangs on a leaf of the register tree that stood 30 ps
+late at the tree stage (section 9.2). The worst slews at SS are the
+partitions' scan inputs (383.6 ps at ``u_link2/scan_in[2]``) and nets of the
+allocator up to 334 ps, which the repeaters and ``repair_design`` of the
+stage's first pass address. The first pass was still running when this
+record was written; its result, the final stage and sign-off of this run are
+for the next record.
+
+9.6 ECO and electrical repair
 -----------------------------
 
 The top's electrical repair at global route leaves 20% of each limit
@@ -675,7 +703,9 @@ limit. The post-route stage (``flow/scripts/eco.tcl``) now judges, repairs,
 routes and extracts again for at most three passes. Tried on a copy of
 link_route_4's routed database at 900 ps, it judged setup at -33.1 ps, and
 its detailed route stopped on DRT-1231 at a scan enable pin of a net it had
-not touched; the stage rerouted that net and carried on.
+not touched; the stage rerouted that net and started the route again. That
+trial was stopped during its second route to leave memory to the top's
+detailed route, so the loop has not yet been seen to finish.
 
 8 Not checked
 =============
