@@ -21,9 +21,10 @@ slew at one pin, port skew and slew, and static IR drop (5.87%), listed in
 `signoff/pending`. The next run, top_route_4 (flow of commit `1d29a99`: the
 grid of commit `370e38d`, clock gates split beside their registers on a tree
 of their own, buffered SRAM clocks, a slew limit on every net and a
-post-route repair in passes), has reached global route with no overflow and
-setup -31.3 ps on four endpoints that its post-route stage is built to
-repair; it has not been routed or signed off. The partition's timing ECO to
+post-route repair in passes), is routed with no violation; on its
+extraction, setup at SS reads -36.9 ps and 26 pins miss the slew limit
+before the post-route repair, which was running at the time of this commit.
+It has not been signed off. The partition's timing ECO to
 1.0625 GHz signs off: `SIGNOFF PASS gyre_link_eco` on run link_eco_r1, one
 buffer added to the database of link_route_4. The top's ECO has not been
 started.
@@ -131,7 +132,8 @@ Open, as listed in `signoff/pending` and in `runs/`:
   registers), clock slew 61.6 ps at one pin at TT, port skew (61.0 ps on 48
   port registers against 49), slew on 55 pins at SS, and static IR drop
   5.87% against 2% over the partitions. top_route_4 addresses each class at
-  its cause (runs/top_route.rst, section 9) and is being routed.
+  its cause (runs/top_route.rst, section 9); it is routed, and its
+  post-route repair, final stage and sign-off are still to run.
 - Own targets: the top SRAMs' arrival across the levels at SS (52.1 ps
   early) and the summed IR drop (6.34%).
 - Flat timing: func setup -102.5 ps at SS from `scan_in[14]` into
