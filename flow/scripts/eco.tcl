@@ -99,10 +99,6 @@ proc reattach_wires {block} {
   set ::eco_wires [dict create]
 }
 
-if {[info exists ::eco_procs_only]} {
-  return
-}
-
 # ============================================================================
 # Electrical repair by drive strength
 # ============================================================================
@@ -166,13 +162,53 @@ proc stronger_master {master} {
   return $best
 }
 
+# A buffer beside a net's driver takes over the net and its wire, and the
+# driver then drives the buffer alone.  It serves a net over a limit whose
+# driver is a hold buffer, whose stronger kin are delay cells (HB2xp67 is
+# the strongest hold cell).  On signoff_1's top four nets from
+# input ports' hold buffers, placed near their ports, ran about 50 um into
+# input buffers placed near their loads, and read up to 339 ps at SS
+# against 320 ps after the post-route stage.  The buffer has the driver's
+# flavour; a later step of the size-up may size it up in turn.
+proc buffer_after_driver {block driver net} {
+  if {![regexp {_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> flavour]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavour]
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} {
+      set output $iterm
+    }
+  }
+  if {$master eq "NULL" || $output eq ""} {
+    return ""
+  }
+  set index 0
+  while {[$block findInst eco_drive_buffer_$index] ne "NULL" || [$block findNet net_eco_drive_buffer_$index] ne "NULL"} {
+    incr index
+  }
+  set name eco_drive_buffer_$index
+  set buffer [odb::dbInst_create $block $master $name]
+  set short_net [odb::dbNet_create $block net_$name]
+  $output disconnect
+  $output connect $short_net
+  [$buffer findITerm A] connect $short_net
+  [$buffer findITerm Y] connect $net
+  lassign [$driver getLocation] x y
+  $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Sizes up, for at most four steps, the driver of every net with a pin over
-# its slew or capacitance limit.  Ports, partitions, SRAMs, clock nets,
-# registers (their stronger twins are not used) and hold buffers (whose
-# stronger kin are delay cells) keep their driver and are reported.
+# its slew or capacitance limit.  Ports, partitions, SRAMs, clock nets and
+# registers (their stronger twins are not used) keep their driver and are
+# reported.  A hold buffer gets a buffer beside it instead, once a net.
 proc size_up_electrical_drivers {report} {
   set block [ord::get_db_block]
   set sized 0
+  set buffered [dict create]
   for {set step 1} {$step <= 4} {incr step} {
     report_check_types -max_slew -max_capacitance -violators > $report
     set channel [open $report]
@@ -204,16 +240,31 @@ proc size_up_electrical_drivers {report} {
       lassign $record driver net
       set master [$driver getMaster]
       if {[$net getSigType] eq "CLOCK" || [$driver isDoNotTouch] || [$master isBlock] ||
-          [string match HB* [$master getName]]} {
+          [string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
         dict set kept [$net getName] "driven by [$master getName]"
         continue
       }
-      set stronger [stronger_master $master]
-      if {$stronger eq ""} {
-        dict set kept [$net getName] "driven by [$master getName], the strongest"
+      if {![string match HB* [$master getName]]} {
+        set stronger [stronger_master $master]
+        if {$stronger eq ""} {
+          dict set kept [$net getName] "driven by [$master getName], the strongest"
+          continue
+        }
+        $driver swapMaster $stronger
+        incr changed
         continue
       }
-      $driver swapMaster $stronger
+      if {[dict exists $buffered [$net getName]]} {
+        dict set kept [$net getName] "driven by [$master getName] and buffered"
+        continue
+      }
+      set buffer [buffer_after_driver [ord::get_db_block] $driver $net]
+      if {$buffer eq ""} {
+        dict set kept [$net getName] "driven by [$master getName], no buffer of its flavour"
+        continue
+      }
+      dict set buffered [$net getName] 1
+      puts "eco: [$net getName] over a limit, driven by [$master getName], taken over by [$buffer getName] ([[$buffer getMaster] getName])"
       incr changed
     }
     incr sized $changed
@@ -224,7 +275,7 @@ proc size_up_electrical_drivers {report} {
   dict for {name reason} $kept {
     puts "eco: electrical violation left on $name, $reason"
   }
-  puts "eco: $sized drivers sized up for slew and capacitance"
+  puts "eco: $sized drivers sized up or buffered for slew and capacitance, [dict size $buffered] of them buffered"
 }
 
 set ::clock_tree_built 1
