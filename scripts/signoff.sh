@@ -29,13 +29,26 @@ step() {
 
 # The partition first, since the top reads its routed views and GDS
 step link_flow make --no-print-directory link-handoff THREADS="$threads"
+# The top's flow reads only the partition's views and GDS, so it runs beside
+# the partition's sign-off and second bin, with its output in a log of its
+# own that is printed when it ends
+top_flow_log=build/signoff_top_flow.log
+echo "signoff: top_flow started beside the partition's steps, log $top_flow_log"
+make --no-print-directory top-handoff THREADS="$threads" > "$top_flow_log" 2>&1 &
+top_flow_pid=$!
 step link_signoff signoff run signoff/gyre_link.toml -j "$jobs" $record
 
 # The partition's second bin: ECO rounds on its signed-off database
 step link_eco_flow make --no-print-directory link-eco-handoff THREADS="$threads"
 step link_eco_signoff signoff run signoff/gyre_link_eco.toml -j "$jobs" $record
 
-step top_flow make --no-print-directory top-handoff THREADS="$threads"
+top_flow_wait() {
+    wait "$top_flow_pid"
+    local status=$?
+    cat "$top_flow_log"
+    return $status
+}
+step top_flow top_flow_wait
 step top_signoff signoff run signoff/gyre_ltx.toml -j "$jobs" $record
 
 # The top's second bin: ECO rounds on its signed-off database, which read
