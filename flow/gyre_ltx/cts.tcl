@@ -5,7 +5,7 @@
 # The partitions' and SRAMs' clock pins leave the list of macro pins that
 # the common script hangs on register leaves.  A partition's own tree delays its registers by about as
 # much as the top's tree, so its pin is fed from higher up the top's tree
-# (cts_post.tcl), early by its registers' mean insertion delay.
+# (cts_post.tcl), early by the insertion delay that its view gives.
 set partition_clock_pins {}
 set sram_clock_pins {}
 foreach pair $detached {
@@ -21,27 +21,25 @@ foreach pair $detached {
 set detached {}
 puts "cts: [llength $partition_clock_pins] partition and [llength $sram_clock_pins] SRAM clock pins held"
 
-# Insertion delay of the partition at the slow corner: the mean arrival
-# at its registers, which its views stage writes beside the view.  The
-# view's max_clock_tree_path (260.8 ps at SS) is its latest sink; balanced
-# against it, signoff_1's top clocked the partitions' registers 63.0 ps
-# before its own at SS after routing, where their mean was 199.5 ps.
-proc view_insertion_delay {lib_file} {
-  set file [file rootname $lib_file].insertion
-  if {![file exists $file]} {
-    error "cts: no $file"
-  }
-  set channel [open $file]
-  set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^#|^\s*$}]
+# Insertion delay of the partition at the slow corner, the rise of the
+# max_clock_tree_path arc of its clk pin in the view
+proc view_insertion_delay {lib_file pin_name} {
+  set channel [open $lib_file]
+  set text [read $channel]
   close $channel
-  if {[llength $lines] != 1 || ![string is double -strict [lindex $lines 0]]} {
-    error "cts: unreadable insertion delay in $file"
+  set pin_start [string first "pin(\"$pin_name\")" $text]
+  if {$pin_start < 0} {
+    error "cts: no pin $pin_name in $lib_file"
   }
-  return [lindex $lines 0]
+  set arc_start [string first "max_clock_tree_path" $text $pin_start]
+  if {$arc_start < 0 || ![regexp -start $arc_start {cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
+    error "cts: no max_clock_tree_path rise on $pin_name in $lib_file"
+  }
+  return $value
 }
 
-set partition_lead [view_insertion_delay [lindex $::env(BLOCK_SLOW_LIBS) 0]]
-puts [format "cts: partition registers' mean insertion delay %.1f ps" $partition_lead]
+set partition_lead [view_insertion_delay [lindex $::env(BLOCK_SLOW_LIBS) 0] clk]
+puts [format "cts: partition insertion delay from its view %.1f ps" $partition_lead]
 
 
 # ============================================================================

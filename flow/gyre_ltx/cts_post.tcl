@@ -329,8 +329,8 @@ puts [format "cts: axi_clk registers now %.1f ps, core registers %.1f ps" \
 # Partition clock pins
 # ============================================================================
 
-# A partition's registers are clocked its mean insertion delay (written
-# beside its view) after its pin.  Hung on the register tree at the core registers' latency
+# A partition's registers are clocked its insertion delay (from its view)
+# after its pin.  Hung on the register tree at the core registers' latency
 # less that delay, the pins, on the partitions' north edges 100 um apart and
 # up to 250 um from the clock port, were reached 150 to 220 ps after the
 # edge, and the partitions' registers were clocked 60 to 130 ps after the
@@ -458,10 +458,7 @@ set core_mean [register_mean clk]
 puts [format "cts: core registers %.1f ps, partitions' registers about %.1f ps" \
   $core_mean [expr {$pin_mean + $partition_lead}]]
 set feed_input [[$block findInst clkbuf_partition_0] findITerm A]
-# A BUFx12 beside the port adds about 25 ps at SS (signoff_1's buffers
-# ahead of the register tree: 23.8 to 30.6 ps), the step before the first
-# is measured
-set step 25.0
+set step 0.0
 set delay_count 0
 while {1} {
   set arrivals [lmap iterm $pins {pin_arrival $iterm}]
@@ -490,36 +487,6 @@ while {1} {
 }
 puts [format "cts: %d buffers ahead of the register tree, core registers now %.1f ps, partitions' about %.1f ps" \
   $delay_count $core_mean $target]
-
-# The other way: where the partitions' registers would come early, buffers
-# go between the clock port and the partitions' tree, one at a time, until
-# they are within half a buffer of the core registers.  With their mean
-# insertion delay (199.5 ps at SS on signoff_1) in place of their view's
-# latest sink, the partitions' pins need no more than the register tree.
-set head $feed_input
-set step 25.0
-set partition_delay_count 0
-while {1} {
-  set arrivals [lmap iterm $pins {pin_arrival $iterm}]
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) + $partition_lead}]
-  set remaining [expr {$core_mean - $target}]
-  if {$remaining < $step / 2.0 || $partition_delay_count >= 12} {
-    break
-  }
-  set delayed [new_clock_buffer clkbuf_partition_delay $port_net \
-    [expr {$feed_x + [um2dbu 2.0] * ($partition_delay_count + 1)}] [expr {$feed_y - [um2dbu 2.0]}]]
-  $head disconnect
-  $head connect $delayed
-  set head [[$block findInst clkbuf_partition_delay_$partition_delay_count] findITerm A]
-  incr partition_delay_count
-  update_clock_arrivals
-  set core_mean [register_mean clk]
-  set new_target [expr {[tcl::mathop::+ {*}[lmap iterm $pins {pin_arrival $iterm}]] / double([llength $pins]) + $partition_lead}]
-  set step [expr {$new_target - $target}]
-}
-puts [format "cts: %d buffers ahead of the partitions' tree, core registers %.1f ps, partitions' about %.1f ps" \
-  $partition_delay_count $core_mean \
-  [expr {[tcl::mathop::+ {*}[lmap iterm $pins {pin_arrival $iterm}]] / double([llength $pins]) + $partition_lead}]]
 
 # ============================================================================
 # axi_clk gate, on the buffers ahead of the register tree
