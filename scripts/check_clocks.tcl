@@ -37,10 +37,17 @@ foreach net [$block getNets] {
     break
   }
 }
+# The timer reads an extraction only once it is written and read back as
+# SPEF.  Without that, signoff_1's arrivals had no wire delay: 366 ps at
+# u_datapath.sweep_busy, where sign-off read 476 ps, and 89.9 ps at the
+# partitions' pins, where it read about 170 ps.
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set parasitics extracted
+  set spef [file rootname $report].spef
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted ($spef)"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
