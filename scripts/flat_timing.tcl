@@ -146,6 +146,41 @@ if {$mode eq "shift"} {
   }
 }
 
+# In functional mode scan_en holds the scan flops' SE pins at 0, so each
+# takes D and never captures SI (the cell's function: SE ? SI : D).  The
+# Liberty's SI checks carry the conditions D * SE and !D * SE, which the
+# case analysis turns off, and a third check without a condition, which
+# OpenSTA keeps: the session timed scan_in into partition 3's first scan
+# flops as functional paths (signoff_1: -60.1 ps at SS).  Paths to SI are
+# therefore false in functional mode at each flop where the timer's own
+# constant propagation reads 0 at the same flop's SE pin; a flop whose SE is
+# not held keeps its SI checks.  Shift mode times the scan paths.  (Leaving
+# out every check without a condition, sta_cond_default_arcs_enabled 0, also
+# dropped the D checks of some flops, such as the +1.7 ps path into
+# u_datapath.g_port[0].u_flowset.f2_pick[0], so it is not used.)
+if {$mode eq "func"} {
+  set released {}
+  set kept 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
+    set name [get_full_name $cell]
+    set se [sta::find_pin $name/SE]
+    set si [sta::find_pin $name/SI]
+    if {$se eq "" || $si eq ""} {
+      error "flat_timing: scan flop $name without SE or SI"
+    }
+    if {[sta::pin_sim_logic_value $se] eq "0"} {
+      lappend released $si
+    } else {
+      incr kept
+    }
+  }
+  if {![llength $released]} {
+    error "flat_timing: no scan flop has SE held at 0 in functional mode"
+  }
+  set_false_path -to $released
+  puts "flat_timing: SI of [llength $released] scan flops false in functional mode (SE at 0), $kept keep their SI checks"
+}
+
 # The top's SDC derates its own SRAM. The partition's SRAMs get the same
 # doubled derate, since they have a typical view only.
 foreach sram {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
