@@ -179,6 +179,50 @@ if {$mode eq "func"} {
   }
   set_false_path -to $released
   puts "flat_timing: SI of [llength $released] scan flops false in functional mode (SE at 0), $kept keep their SI checks"
+
+  # Proof of the top's false path to the partitions' scan inputs in this
+  # mode (its functional constraints): through buffers, inverters and hold
+  # cells, each such pin reaches only SI pins of scan flops with SE at 0.
+  set released_names [dict create]
+  foreach pin $released {
+    dict set released_names [get_full_name $pin] 1
+  }
+  set scan_inputs [get_pins -quiet u_link*/scan_in*]
+  if {![llength $scan_inputs]} {
+    error "flat_timing: no scan input on the partitions"
+  }
+  set reached 0
+  foreach scan_input $scan_inputs {
+    set name [get_full_name $scan_input]
+    set nets [list [get_nets -quiet $name]]
+    if {[lindex $nets 0] eq ""} {
+      error "flat_timing: no net inside $name"
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set load_name [get_full_name $load]
+        if {[dict exists $seen $load_name]} {
+          continue
+        }
+        dict set seen $load_name 1
+        set cell [get_cells -of_objects $load]
+        set ref [get_property $cell ref_name]
+        if {[regexp {^(BUF|INV|HB)} $ref]} {
+          set output_net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+          if {$output_net ne ""} {
+            lappend nets $output_net
+          }
+        } elseif {[dict exists $released_names $load_name]} {
+          incr reached
+        } else {
+          error "flat_timing: $name reaches $load_name ($ref), not the SI of a scan flop held in shift off"
+        }
+      }
+    }
+  }
+  puts "flat_timing: [llength $scan_inputs] partition scan inputs reach only SI pins with SE at 0 ($reached pins)"
 }
 
 # The top's SDC derates its own SRAM. The partition's SRAMs get the same

@@ -51,6 +51,15 @@ if {[info exists flow_test_pins_free] && $flow_test_pins_free} {
 
     # Functional mode runs with the axi_clk gate and scan muxes in mission use.
     set_case_analysis 0 [get_ports test_mode]
+
+    # With scan_en at 0 every scan flop takes D, so what the partitions'
+    # scan inputs carry is captured nowhere in this mode.  Their views
+    # still give those pins the scan flops' SI checks, which only the shift
+    # mode's constraints time.  The flat timing script proves the exception
+    # on the routed netlists: each of these pins reaches, through buffers
+    # and hold cells only, the SI pins of scan flops whose SE the timer
+    # reads at 0 in this mode.
+    set_false_path -to [get_pins u_link*/scan_in*]
 }
 
 # ----------------------------------------------------------------------------
