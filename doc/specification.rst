@@ -718,6 +718,13 @@ and the gates that synthesis infers take ``scan_en``, so every scan flop is
 clocked in shift mode. The partition has no clock gate of its own RTL, so its
 ``test_mode`` input is not read.
 
+Scan paths are timed in shift mode. In functional mode ``scan_en`` is 0, so
+every scan flop takes D and no register captures what ``scan_in`` carries: the
+top's functional constraints set the paths into the partitions' scan inputs
+false, and the flat timing script proves, on the routed netlists, that each of
+those pins reaches only SI pins of scan flops that the timer holds in shift
+off, and sets the paths to those SI pins false in its own functional sessions.
+
 4.4 Clock trees
 ---------------
 
