@@ -339,6 +339,14 @@ puts [format "cts: axi_clk registers now %.1f ps, core registers %.1f ps" \
 # and a branch buffer midway between the two pins of each pair, with
 # repeaters at most 100 um apart.  At 60 um, five buffers deep, the pins
 # were reached 260 ps after the edge.
+#
+# Each pin then gets a buffer of its own, 3 um north of it.  A partition's
+# view gives its clock tree and clock-to-output at an ideal edge on its clk
+# pin.  Driven by the branch buffer over about 50 um, the pins of signoff_1
+# saw a 73 ps edge at SS, which slowed the partition's first clock buffer
+# from about 36 ps to 48 ps; flat timing read the partitions' registers
+# about 17 ps later than the top did against the views, and missed setup
+# by 2.5 ps from partition 3 into the top's registers and scan_out[14].
 
 
 set block [ord::get_db_block]
@@ -373,7 +381,8 @@ set trunk_net [clock_chain clkbuf_partition $feed_net $feed_x $feed_y $trunk_x $
 foreach pair $pairs branch_x $branch_xs {
   set branch_net [clock_chain clkbuf_partition $trunk_net $trunk_x $branch_y $branch_x $branch_y]
   foreach iterm $pair {
-    $iterm connect $branch_net
+    set pin_x [lindex [iterm_centre $iterm] 0]
+    $iterm connect [clock_chain clkbuf_partition $branch_net $branch_x $branch_y $pin_x $branch_y]
   }
 }
 puts [format "cts: partition clock tree of %d buffers, trunk to (%.1f, %.1f) um" \
