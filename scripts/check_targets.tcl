@@ -58,10 +58,12 @@ proc run_check {name body} {
       return
     }
   }
+  incr ::checks_run
   if {[catch {uplevel 1 $body} message]} {
     result $name 0 "could not run: $message"
   }
 }
+set checks_run 0
 
 proc open_block {file} {
   if {![file exists $file]} {
@@ -407,6 +409,11 @@ run_check ir_drop_total {
 # Verdict
 # ============================================================================
 
+# A selection that names no target runs nothing, which is no pass
+if {!$checks_run} {
+  puts "FAIL selection: no target matches CHECK_TARGETS '[join $selected { }]'"
+  incr failures
+}
 if {$failures} {
   puts "TARGETS FAIL: $failures targets failed ($stage databases)"
   exit 1
