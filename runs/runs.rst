@@ -11,38 +11,45 @@ the typical-only SRAM views and 30 ps of setup uncertainty, with ideal
 clocks and placement-estimated wires, so every slack is an estimate. Hold,
 DRC and overflow columns stay empty until the level is routed.
 
-==========================  ==========  =========  ==========  ==========  ======  ========  ======  ============
-Run                         Level       Stage      WNS (ps)    TNS (ps)    Hold    Overflow  DRC     Area (um2)
-==========================  ==========  =========  ==========  ==========  ======  ========  ======  ============
-link_trial_placement        gyre_link   place      +108.1      0           n/r     n/r       n/r     11,268 die
-top_strip_height            gyre_ltx    groute     n/r         n/r         n/r     0 (80 um  n/r     see record
-                                                                                   and up)
-top_trial_placement         gyre_ltx    place      -33.3       -83.1       n/r     n/r       n/r     96,097 die
-top_trial_placement_2       gyre_ltx    place      +35.9       0           n/r     n/r       n/r     96,097 die
-link_route                  gyre_link   final      +62.0       0           +5.7    0         0       11,268 die
-link_route_2                gyre_link   groute     +22.0       0           +20.3   0         n/r     11,268 die
-link_route_3                gyre_link   sign-off   +63.5       0           +12.0   0         0       11,402 die
-link_route_4                gyre_link   sign-off   +46.9       0           +4.6    0         0       11,268 die
-top_route                   gyre_ltx    groute     -44.5       -177.2      -82.5   0         23,862  96,097 die
-top_route_2                 gyre_ltx    groute     -106.3      -819.3      -70.6   0         n/r     96,097 die
-top_route_2 (routed)        gyre_ltx    sign-off   -99.0       -1749       +6.9    0         0       96,097 die
-top_route_3                 gyre_ltx    groute     +7.1        0           -43.3   0         n/r     96,097 die
-top_route_3 (routed)        gyre_ltx    sign-off   -31.9       -1301       +4.1    0         0       96,097 die
-top_route_4                 gyre_ltx    groute     -31.3       -48.0       -5.1    0         n/r     96,097 die
-top_route_4 (routed)        gyre_ltx    route      -36.9       n/a         -4.1    0         0       96,097 die
-link_eco_r0 (941.2 ps)      gyre_link   sign-off   +8.1        0           +4.6    0         0       11,268 die
-link_eco_r1 (941.2 ps)      gyre_link   sign-off   +30.1       0           +4.3    0         0       11,268 die
-top_route_4 (ECO pass 1)    gyre_ltx    route      -48.9       -701.8      -3.1    0         0       96,097 die
-signoff_1                   gyre_link   sign-off   +66.2       0           +5.6    0         0       11,268 die
-signoff_1 (941.2 ps)        gyre_link   sign-off   +29.9       0           +5.6    0         0       11,268 die
-signoff_1                   gyre_ltx    groute     -96.0       -154.0      -27.6   0         n/r     96,097 die
-top_eco_trial r0 (941.2 ps) gyre_ltx    judged     -71.1       -13,780     +1.4    n/r       n/r     96,097 die
-top_eco_trial r1 (941.2 ps) gyre_ltx    sign-off   -38.1       -180.3      +4.1    n/r       n/r     96,097 die
-signoff_1 (routed)          gyre_ltx    route      -25.6       n/a         -4.6    0         0       96,097 die
-signoff_1                   gyre_ltx    sign-off   +1.7        0           +1.8    0         0       96,097 die
-signoff_1 ECO r0 (941.2 ps) gyre_ltx    judged     -37.5       -4,937.8    +2.8    0         0       96,097 die
-signoff_1 ECO r1 (941.2 ps) gyre_ltx    judged     -20.2       -90.4       +2.8    0         0       96,097 die
-==========================  ==========  =========  ==========  ==========  ======  ========  ======  ============
+============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
+Run                           Level       Stage      WNS (ps)    TNS (ps)    Hold    Overflow  DRC     Area (um2)
+============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
+link_trial_placement          gyre_link   place      +108.1      0           n/r     n/r       n/r     11,268 die
+top_strip_height              gyre_ltx    groute     n/r         n/r         n/r     0 (80 um  n/r     see record
+                                                                                     and up)
+top_trial_placement           gyre_ltx    place      -33.3       -83.1       n/r     n/r       n/r     96,097 die
+top_trial_placement_2         gyre_ltx    place      +35.9       0           n/r     n/r       n/r     96,097 die
+link_route                    gyre_link   final      +62.0       0           +5.7    0         0       11,268 die
+link_route_2                  gyre_link   groute     +22.0       0           +20.3   0         n/r     11,268 die
+link_route_3                  gyre_link   sign-off   +63.5       0           +12.0   0         0       11,402 die
+link_route_4                  gyre_link   sign-off   +46.9       0           +4.6    0         0       11,268 die
+top_route                     gyre_ltx    groute     -44.5       -177.2      -82.5   0         23,862  96,097 die
+top_route_2                   gyre_ltx    groute     -106.3      -819.3      -70.6   0         n/r     96,097 die
+top_route_2 (routed)          gyre_ltx    sign-off   -99.0       -1749       +6.9    0         0       96,097 die
+top_route_3                   gyre_ltx    groute     +7.1        0           -43.3   0         n/r     96,097 die
+top_route_3 (routed)          gyre_ltx    sign-off   -31.9       -1301       +4.1    0         0       96,097 die
+top_route_4                   gyre_ltx    groute     -31.3       -48.0       -5.1    0         n/r     96,097 die
+top_route_4 (routed)          gyre_ltx    route      -36.9       n/a         -4.1    0         0       96,097 die
+link_eco_r0 (941.2 ps)        gyre_link   sign-off   +8.1        0           +4.6    0         0       11,268 die
+link_eco_r1 (941.2 ps)        gyre_link   sign-off   +30.1       0           +4.3    0         0       11,268 die
+top_route_4 (ECO pass 1)      gyre_ltx    route      -48.9       -701.8      -3.1    0         0       96,097 die
+signoff_1                     gyre_link   sign-off   +66.2       0           +5.6    0         0       11,268 die
+signoff_1 (941.2 ps)          gyre_link   sign-off   +29.9       0           +5.6    0         0       11,268 die
+signoff_1                     gyre_ltx    groute     -96.0       -154.0      -27.6   0         n/r     96,097 die
+top_eco_trial r0 (941.2 ps)   gyre_ltx    judged     -71.1       -13,780     +1.4    n/r       n/r     96,097 die
+top_eco_trial r1 (941.2 ps)   gyre_ltx    sign-off   -38.1       -180.3      +4.1    n/r       n/r     96,097 die
+signoff_1 (routed)            gyre_ltx    route      -25.6       n/a         -4.6    0         0       96,097 die
+signoff_1                     gyre_ltx    sign-off   +1.7        0           +1.8    0         0       96,097 die
+signoff_1 ECO r0 (941.2 ps)   gyre_ltx    judged     -37.5       -4,937.8    +2.8    0         0       96,097 die
+signoff_1 ECO r1 (941.2 ps)   gyre_ltx    judged     -20.2       -90.4       +2.8    0         0       96,097 die
+signoff_1 c4fa4b0 (routed)    gyre_ltx    route      +0.2        n/a         +2.8    0         0       96,097 die
+signoff_1 c4fa4b0             gyre_ltx    sign-off   +0.2        0           +1.1    0         0       96,097 die
+s1 c4fa4b0 ECO r0 (941.2)     gyre_ltx    judged     -39.0       -5,200.7    +2.8    0         0       96,097 die
+s1 c4fa4b0 ECO r1 (941.2)     gyre_ltx    judged     -20.2       -90.2       +2.8    0         0       96,097 die
+signoff_2                     gyre_link   sign-off   +66.2       0           +5.6    0         0       11,268 die
+signoff_2 (941.2 ps)          gyre_link   sign-off   +29.9       0           +5.6    0         0       11,268 die
+signoff_2                     gyre_ltx    groute     -82.1       -122.9      -62.0   0         n/r     96,097 die
+============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and
 hold at the fast corner on extracted parasitics with the clock tree built,
@@ -70,3 +77,10 @@ the top of that run before its post-route stage (judging sessions, as for
 top_route_4) and at its sign-off (runs/signoff_1.rst, sections 4.3 and 4.4);
 signoff_1 ECO r0 and r1 are the judging sessions of the top's first ECO
 round on that base at 941.2 ps (top_eco.rst, section 7).
+The rows signoff_1 c4fa4b0 give signoff_1's top after the post-route stage
+of commit ``c4fa4b0`` (judging sessions after its first pass, then
+sign-off; runs/signoff_1.rst, sections 5.2 and 5.3), and s1 c4fa4b0 ECO r0
+and r1 the judging sessions of the top's first ECO round on it
+(top_eco.rst, section 8). The signoff_2 rows come from the second
+``make signoff`` on an empty build folder (runs/signoff_2.rst), whose top
+was in detailed routing when the record was written.

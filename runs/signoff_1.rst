@@ -60,7 +60,7 @@ stages at 980.4 ps:
 
 =====================  ============  ===========  ============  ===========
 Stage                  Setup SS      Hold SS      Setup FF      Hold FF
-                       (ps)          (ps)         (ps)          (ps)
+                        (ps)          (ps)         (ps)          (ps)
 =====================  ============  ===========  ============  ===========
 After tree repair      -40.0         +20.2        +168.9        -16.6
 After route repair     -96.0         +20.5        +111.5        -27.6
@@ -218,14 +218,14 @@ and 0; peak 30.7 GB). Judged again::
     eco: 0 drivers sized up for slew and capacitance
     eco: pass 2 changed nothing, 6_3_eco_pass1.odb passes as it is
 
-=====================  ============  ===========  ============  ===========  =========
-Database               Setup SS      Hold SS      Setup FF      Hold FF      Slew pins
-                       (ps)          (ps)         (ps)          (ps)         SS / FF
-=====================  ============  ===========  ============  ===========  =========
-Routed                 -25.6         +17.1        +182.4        -4.6         41 / 40
-First attempt, pass 1  -63.7         +17.6        +183.2        +2.8         269 / 40
-Second attempt, pass 1 +1.7          +17.6        +183.2        +2.8         8 / 0
-=====================  ============  ===========  ============  ===========  =========
+======================  ============  ===========  ============  ===========  =========
+Database                Setup SS      Hold SS      Setup FF      Hold FF      Slew pins
+                        (ps)          (ps)         (ps)          (ps)         SS / FF
+======================  ============  ===========  ============  ===========  =========
+Routed                  -25.6         +17.1        +182.4        -4.6         41 / 40
+First attempt, pass 1   -63.7         +17.6        +183.2        +2.8         269 / 40
+Second attempt, pass 1  +1.7          +17.6        +183.2        +2.8         8 / 0
+======================  ============  ===========  ============  ===========  =========
 
 The worst setup path is still ``u_datapath.sweep_busy`` into
 ``g_port[0].u_flowset.f2_pick[0]``. The 8 slew pins at SS are the four nets
@@ -379,3 +379,171 @@ so no sign-off)::
     PASS  clocks       16 of 16 items passed, 2496 s
 
 Its ``ir`` check was still running when this record was written.
+
+5 The same base with the post-route slew fix
+============================================
+
+5.1 How the run went on
+-----------------------
+
+The release folder of run signoff_1 was moved to commit ``c4fa4b0`` and
+``make top-handoff THREADS=8`` ran again. Every stage up to the routed
+database was found up to date; the post-route stage ran again, since its
+script changed, followed by the final stage and the views. The checkout was
+then moved to commit ``68af4b5`` for the sign-off run and the ECO rounds
+below, which read the final databases as they are and build nothing of the
+first bin. The partition's databases and sign-off are those of section 4.
+
+5.2 Post-route stage, third attempt (commit c4fa4b0)
+----------------------------------------------------
+
+The electrical repair puts a BUFx4f of the driver's flavour beside a hold
+buffer that drives a net over a limit, and lets it take over the net and its
+wire, since no stronger hold cell exists (section 4.3). Tried first on the
+post-route database of section 4.3 at SS alone (a scratch session, no
+routing): the four nets were buffered, no slew pin was left before routing,
+the new cells were legalized beside their drivers, and their paths read
++280 ps setup and +54 ps hold. The stage, from the routed database
+(5,881 s)::
+
+    eco: 6_2_route.odb at SS alone, setup -25.6 ps, hold 17.1 ps, 41 electrical violations
+    eco: 6_2_route.odb at FF alone, setup 182.4 ps, hold -4.6 ps, 40 electrical violations
+    eco: pass 1 repairs setup, electrical violations and hold at both corners
+    eco: 9 repeaters on 3 nets into the partitions
+    eco: net24198 over a limit, driven by HB2xp67_ASAP7_75t_R, taken over by eco_drive_buffer_0 (BUFx4f_ASAP7_75t_R)
+    eco: net20350 over a limit, driven by HB2xp67_ASAP7_75t_R, taken over by eco_drive_buffer_1 (BUFx4f_ASAP7_75t_R)
+    eco: net23405 over a limit, driven by HB2xp67_ASAP7_75t_R, taken over by eco_drive_buffer_2 (BUFx4f_ASAP7_75t_R)
+    eco: net22033 over a limit, driven by HB2xp67_ASAP7_75t_R, taken over by eco_drive_buffer_3 (BUFx4f_ASAP7_75t_R)
+    eco: electrical violation left on net14604, driven by BUFx24_ASAP7_75t_L, the strongest
+    eco: 7 drivers sized up or buffered for slew and capacitance, 4 of them buffered
+    [INFO RSZ-0051] Resized 229 instances: 62 up, 0 up match, 0 down, 167 VT
+    [INFO RSZ-0032] Inserted 12 hold buffers.
+    eco: 239 instances new, resized, swapped or moved (156 flavour swaps keep their wires); 234 nets rerouted
+    eco: 6_3_eco_pass1.odb at SS alone, setup 0.2 ps, hold 17.6 ps, 0 electrical violations
+    eco: 6_3_eco_pass1.odb at FF alone, setup 183.2 ps, hold 2.8 ps, 0 electrical violations
+    eco: nothing left to repair, 6_3_eco_pass1.odb passes as it is
+
+Detailed routing took 72 min (2,401 violations after the first iteration,
+then 389, 274, 6, 4, 2, 2 and 0; peak 30.4 GB). The net that the repair left
+over its limit (``net14604``, driven by the strongest buffer) is within it
+once routed. Setup at SS came out at +0.2 ps instead of +1.7 ps; which
+change of the pass moved the worst path was not traced.
+
+=========================  ========  =======  ========  =======  =========
+Database                   Setup SS  Hold SS  Setup FF  Hold FF  Slew pins
+                           (ps)      (ps)     (ps)      (ps)     SS / FF
+=========================  ========  =======  ========  =======  =========
+Routed                     -25.6     +17.1    +182.4    -4.6     41 / 40
+Section 4.3, pass 1        +1.7      +17.6    +183.2    +2.8     8 / 0
+Third attempt, pass 1      +0.2      +17.6    +183.2    +2.8     0 / 0
+=========================  ========  =======  ========  =======  =========
+
+5.3 Top sign-off at 980.4 ps
+----------------------------
+
+``signoff run signoff/gyre_ltx.toml -j 4`` at commit ``68af4b5`` (without
+``--record``, 7,526 s with its DRC the longest)::
+
+    SIGNOFF FAIL gyre_ltx (not signed off): 29 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt
+
+Both failures are of the bookkeeping, not of the layout. The run read
+``signoff/pending`` with the two slew rows of section 4.4 still in it, and
+nothing fails under them any more::
+
+    fail pending/slew/func/SS: nothing fails under the pending row gyre_ltx:electrical:slew/func/SS: remove the row
+    fail pending/slew/shift/SS: nothing fails under the pending row gyre_ltx:electrical:slew/shift/SS: remove the row
+
+and the record check compares the run's figures with ``runs/signoff.csv``,
+which holds signoff_1's count of timing exceptions, before the functional
+false path to the partitions' scan inputs (commit ``ea84b0d``)::
+
+    fail excepted_endpoints: 32, recorded as 16 (within 0.02)
+    fail exceptions: 13, recorded as 12 (within 0.02)
+
+The rows were removed from ``signoff/pending``; the record follows from the
+next run with ``--record``. Every other check passed: slack, clocks (port
+skew 36.7 ps), corners, DRC (194 of 968 windows; 377,166 markers in 15
+rules that stock blocks break too, not judged), LVS, IR drop, equivalence,
+bench, coverage, mutants, gate simulation, crossings, power, faults and the
+goals.
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      +0.2        +13.7
+func   TT      +122.6      +10.6
+func   FF      +183.4      +1.1
+shift  SS      +4,685.9    +13.7
+shift  TT      +4,791.8    +10.6
+shift  FF      +4,854.6    +1.1
+=====  ======  ==========  =========
+
+Static IR drop 0.82% (5.76 mV), 657,104 um of wire, 304.8 mW, 61,319
+placed cells, 41,468 timed endpoints.
+
+5.4 Own scripts and flat timing
+-------------------------------
+
+On the final databases of section 5.2, in the release folder: ``make
+own-checks OWN_CHECKS="scan-sim xsim"`` and ``make targets
+'CHECK_TARGETS=clocks_hierarchy_*'`` at commit ``68af4b5`` with the targets
+script of commit ``fa18835``, and ``scripts/flat_timing.sh`` (2 threads)::
+
+    PASS scan gyre_link: netlist of build/gyre_link/7_final.odb
+    PASS scan gyre_ltx: netlist of build/gyre_ltx/7_final.odb
+    PASS xsim: 0 unknown control values in 798 cycles from cycle 2 after reset, 36 flits through
+    PASS clocks_hierarchy_SS    mean insertion (ps) top_flops 460, top_srams 435, u_link0_flops 462, u_link0_srams 491, u_link1_flops 463, ... u_link3_flops 457, u_link3_srams 486; every sink within 115 ps
+    PASS clocks_hierarchy_FF    mean insertion (ps) top_flops 276, top_srams 263, u_link0_flops 285, u_link0_srams 301, ... u_link3_flops 279, u_link3_srams 296; every sink within 88 ps
+
+The cross-level clock check of section 4.5 had read the routed databases
+without their wire delay: it extracted them but never gave the timer the
+result, so it read 352.4 ps for the top's registers and 89.9 ps at the
+partitions' pins, where sign-off's own paths read about 476 ps at
+``u_datapath.sweep_busy`` and about 170 ps at ``u_link3/clk``. Commit
+``aeb18ae`` writes the extraction and reads it back, as the flow's stages
+do. On section 4's databases it then read the partitions' registers 0.7 ps
+after the top's at SS (top 459.7 ps, pins 190.1 to 195.8 ps, 267.2 ps inside
+the partition), so the 63.0 ps miss of section 4.5 came from the missing
+wires; a change of the top's tree that rested on it (commit ``6e96858``)
+was reverted before any run used it (``60f4135``). A first run of the
+targets script with ``CHECK_TARGETS=clocks_hierarchy`` matched no target
+and still printed ``TARGETS PASS``; commit ``fa18835`` fails a selection
+that runs nothing (seen to fail with ``CHECK_TARGETS=no_such_target``).
+
+Flat timing, both netlists with each copy's extraction:
+
+=====  ======  ===============  ===============
+Mode   Corner  Setup flat (ps)  Hold flat (ps)
+=====  ======  ===============  ===============
+func   SS      -2.0             +17.7
+func   TT      +106.4           +18.6
+func   FF      +175.0           +3.3
+shift  SS      +4,685.9         +7.1
+=====  ======  ===============  ===============
+
+In functional mode the session now sets false the paths to SI of each scan
+flop whose SE pin its constant propagation reads at 0 (commit ``6c43349``:
+16,020 of 16,020), and proves the top's new false path to the partitions'
+scan inputs (commit ``ea84b0d``): each of the 16 pins reaches, through
+buffers, inverters and hold cells only, such SI pins. With the test pins
+left free (an SDC that sets ``flow_test_pins_free``, so no case analysis),
+the session stops with ``no scan flop has SE held at 0 in functional
+mode``. Leaving out every Liberty check without a condition instead
+(``sta_cond_default_arcs_enabled 0``) was tried first and dropped, since it
+also removed the D check of ``u_datapath.g_port[0].u_flowset.f2_pick[0]``
+(+1.7 ps in the top alone, no path in the flat session).
+
+The -60.1 ps of section 4.5 is gone. What misses now runs from partition
+3's registers into the top::
+
+    u_link3/u_xb_input.flit_data[248] to scan_out[14]                      -2.0 ps
+    u_link3/u_credit.cr_free_vl[1] to u_alloc.occupancy_q[154] and [159]   -0.8 ps
+
+On the flat path the partition's clock pin is reached at about 175 ps with
+a 73 ps edge from the branch buffer that drives both pins of its pair over
+about 50 um, and the partition's first clock buffer takes about 48 ps, where
+the partition alone (a BUFx4 driving its pin) takes 36 ps; its view is
+written at an ideal edge. So the flat session clocks partition 3's
+registers about 17 ps later than the top does against the view. Commit
+``68af4b5`` puts a buffer beside each partition clock pin; it is in run
+signoff_2.

@@ -352,3 +352,44 @@ signoff_1 round1    sign-off  -19.1      -84.7       +4,685.9   +1.8     +1.8   
 ``make targets`` on the base (5,723 of 61,301 cells). The round's own
 judging sessions time the flow's constraints with the test controls free;
 sign-off times each mode apart.
+
+8 Rounds on signoff_1's base with the post-route slew fix
+=========================================================
+
+The post-route stage of commit ``c4fa4b0`` rewrote signoff_1's top
+(runs/signoff_1.rst, section 5): four buffers beside hold cells, no slew pin
+left. ``make top-eco-handoff THREADS=8`` ran on that base in the release
+folder at commit ``68af4b5``, which reads the base as it is. Round 1
+(1,001 s)::
+
+    # round1 before at 941.2 ps (SS): setup WNS -39.0 ps TNS -5200.7 ps, hold WNS 17.6 ps TNS 0.0 ps, 0 slew, 0 capacitance
+    # round1 before at 941.2 ps (FF): setup WNS 161.7 ps TNS 0.0 ps, hold WNS 2.8 ps TNS 0.0 ps, 0 slew, 0 capacitance
+    [INFO RSZ-0094] Found 428 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 588 instances: 0 up, 0 up match, 0 down, 588 VT
+    round1: 1 swaps to another outline undone
+    round1: 587 instances touched, 0 nets rerouted
+    round1: every wire kept, no routing
+    # round1 after at 941.2 ps (SS): setup WNS -20.2 ps TNS -90.2 ps, hold WNS 17.6 ps TNS 0.0 ps, 0 slew, 0 capacitance
+    # round1 after at 941.2 ps (FF): setup WNS 161.7 ps TNS 0.0 ps, hold WNS 2.8 ps TNS 0.0 ps, 0 slew, 0 capacitance
+
+The round's judging sessions read the flow's constraints, with the test
+controls free, so they still time ``scan_in[13]`` into partition 3's scan
+input (-20.2 ps), which sign-off's functional mode now sets false (commit
+``ea84b0d``; the specification, section 4.3). Round 2 then sized 114 cells
+at SS (68 up, 65 flavour swaps; 164 nets to route again) and was killed by
+the kernel's out-of-memory handler 14 minutes into its detailed route
+(``Out of memory: Killed process 29199 (openroad.bin)``, 26.6 GB), while the
+first bin's sign-off of the same base ran beside it with its DRC jobs and a
+held detailed route of run signoff_2 kept 2.2 GB. So round 2 has no result;
+the detailed route of run signoff_2 took the memory after it, and the
+rounds were not run again in this session.
+
+==================  ========  =========  ==========  =======  ========  ========
+Database            Judged    Setup SS   TNS SS      Hold FF  Touched   Touched
+                    by        func (ps)  func (ps)   func     in the    in all
+                                                     (ps)     round
+==================  ========  =========  ==========  =======  ========  ========
+base (c4fa4b0)      round     -39.0      -5,200.7    +2.8     n/a       0
+round1              round     -20.2      -90.2       +2.8     587       587
+round2              (killed)  n/r        n/r         n/r      114       n/r
+==================  ========  =========  ==========  =======  ========  ========

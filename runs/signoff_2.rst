@@ -1,0 +1,71 @@
+=======================================
+Run signoff_2: make signoff from empty
+=======================================
+
+1 Setup
+=======
+
+``make signoff RECORD=--record THREADS=8 SIGNOFF_JOBS=4`` started at 15:05
+on a clean clone of commit ``5614128`` with an empty build folder. Since
+that commit the top's flow runs beside the partition's sign-off and second
+bin (``scripts/signoff.sh``). The clone was moved forward three times
+before the stages that those commits change had started:
+
+=========  ========  ===============================================  =====================================
+Commit     At        What it changes                                  Stages that had run before it
+=========  ========  ===============================================  =====================================
+5614128    15:05     (start)                                          none
+6c43349    15:17     reverts the views stage's insertion file and     partition synth to global route
+                     the top tree's balance at it (6e96858); the
+                     cross-level clock check and flat timing
+ea84b0d    15:22     top's functional constraints: paths to the       the same
+                     partitions' scan inputs are false
+68af4b5    15:33     top clock tree: a buffer beside each partition   the same; the partition's detailed
+                     clock pin                                        route was running
+=========  ========  ===============================================  =====================================
+
+So the partition's views and every stage of the top ran at ``68af4b5``,
+and the partition's stages up to its detailed route at ``5614128``, whose
+inputs to those stages are the same. Stages are content-hashed, so the run
+goes on in a later session from the first stage whose inputs changed; this
+record holds what had run when it was written.
+
+2 Partition
+===========
+
+Flow in 48 min (stage times in seconds: synth 35, floorplan 28, gpl 41,
+place 32, cts 93, grt 204, route 2,149, eco 106, final 65, views 107), then
+both sign-off runs beside the top's flow::
+
+    SIGNOFF PASS gyre_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS gyre_link_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The second bin: setup +29.9 ps at SS, hold +5.6 ps at FF, period 0.9412 ns,
+``eco_touched_pct`` 0, bench throughput 1,088.2 Gb/s.
+
+3 Top
+=====
+
+Stage times in seconds: synth 136, floorplan 227, gpl 431, place 78,
+cts 1,642, grt 1,605. The tree stage, with a buffer beside each partition
+clock pin (commit ``68af4b5``)::
+
+    cts: partition insertion delay from its view 260.8 ps
+    cts: partition clock tree of 8 buffers, trunk to (206.8, 132.5) um
+    cts: core registers 425.7 ps, partitions' registers about 528.8 ps
+    cts: 4 buffers ahead of the register tree, core registers now 490.7 ps, partitions' about 483.1 ps
+    cts: u_link0/clk reached at 222.6 ps
+
+(run signoff_1: 4 buffers in the partitions' tree, pins at 202 ps, 3
+buffers ahead of the register tree, core registers 465.8 ps against the
+partitions' 462.9 ps). Its hold repair reported 7,779 hold buffers where
+signoff_1's reported 3,964, yet the level holds 61,063 cells after it
+against 60,954 and grew 1.6% in area against 1.5%, so the two counts are
+not of the same thing; the difference was not looked into. Global route::
+
+    grt at 980.4 ps (SS): setup WNS -82.1 ps TNS -122.9 ps, hold WNS 20.8 ps TNS 0.0 ps
+    grt at 980.4 ps (FF): setup WNS 121.6 ps TNS 0.0 ps, hold WNS -62.0 ps TNS -62.0 ps
+
+(signoff_1: -96.0 ps and -27.6 ps). The detailed route started at 17:01 and
+was held at once (SIGSTOP, at 2.2 GB) while an ECO round on signoff_1's
+base needed the memory (runs/top_eco.rst, section 8); it went on at 18:08.

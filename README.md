@@ -10,22 +10,27 @@ and CRC-32, and keep a 256-flit replay buffer. Registers are reached over
 AXI4-Lite. The block is designed for 1.02 GHz in its first speed bin and
 1.0625 GHz after timing ECO.
 
-![Top level with its four partitions, routed (run signoff_1, final database; power grid, fill and wires on M6 and above hidden)](runs/pictures/signoff_1_top.png)
+![Top level with its four partitions, routed (run signoff_1, final database of section 4; power grid, fill and wires on M6 and above hidden)](runs/pictures/signoff_1_top.png)
 
 The design is **not signed off**. RTL freeze is declared at commit `cbbf34f`.
-The figures below come from one `make signoff` on an empty build folder
-(run signoff_1, runs/signoff_1.rst), started at commit `e7d87cd` and taken
-on in the same folder up to commit `f90351b`: its top was built with the
-post-route stage of commit `7123b2a`. The partition signs off in both bins
-(`SIGNOFF PASS gyre_link` at 980 ps and `SIGNOFF PASS gyre_link_eco` at
-941.2 ps, and both again with `--release`). Every check of `signoff` on the
-top at 980.4 ps passes but one: 8 pins at SS over the 320 ps slew limit,
-on four nets from hold buffers at input ports into input buffers about
-50 um away (setup +1.7 ps at SS, hold +1.8 ps at FF, port skew, clock slew
-and static IR drop now pass). The top's ECO to 941.2 ps has run its first
-round on that base (523 flavour swaps, no net rerouted) and its sign-off
-reads setup -19.1 ps at SS on 11 endpoints; its second and third rounds
-(sizes, then hold at FF alone) are written and have not run.
+The partition signs off in both bins (`SIGNOFF PASS gyre_link` at 980 ps
+and `SIGNOFF PASS gyre_link_eco` at 941.2 ps) in two runs of `make signoff`
+on an empty build folder, signoff_1 and signoff_2, with the same figures.
+The top's figures below come from signoff_1's top (runs/signoff_1.rst,
+section 5), built with the flow of commit `7123b2a` and taken through the
+post-route stage of commit `c4fa4b0`, which buffers the four hold-cell nets
+that missed the slew limit. Its sign-off at 980.4 ps (commit `68af4b5`)
+passes every check of the layout and timing (setup +0.2 ps at SS, hold
++1.1 ps at FF, slew, IR drop, DRC, LVS) and fails only on bookkeeping: two
+pending rows for the slew that no longer fails, since removed, and the
+recorded count of timing exceptions, which the next run with `--record`
+renews. Flat timing misses setup by 2.0 ps at SS from partition 3 into the
+top (the partitions' clock pins see a slower edge than their views assume);
+commit `68af4b5` puts a buffer beside each partition clock pin, in run
+signoff_2, whose top was in detailed routing when this was written
+(runs/signoff_2.rst). The top's ECO to 941.2 ps has run its first round
+(587 flavour swaps, no net rerouted; -39.0 to -20.2 ps judged at SS); its
+second round was killed for memory and has no result.
 
 ## Targets and results
 
@@ -38,25 +43,25 @@ every figure that rests on an SRAM is an estimate.
 |---|---|---|---|
 | Setup at 980 ps (1.02 GHz), partition | WNS >= 0, every mode and corner | +66.2 ps (func, SS) | signoff_1, sign-off |
 | Hold with 8 ps uncertainty, partition | WNS >= 0 at every corner | +5.6 ps (func, FF) | signoff_1, sign-off |
-| Setup at 980.4 ps, top | WNS >= 0 | +1.7 ps (func, SS), `u_datapath.sweep_busy` into the flowset pick registers | signoff_1 sign-off |
-| Hold at 980.4 ps, top | WNS >= 0 | +1.8 ps (FF) | signoff_1 sign-off |
-| Flat timing of the block | as each level | func: setup -60.1 ps at SS (`scan_in[15]` into partition 3's first scan flop), hold +3.3 ps at FF; shift agrees with the levels | `scripts/flat_timing.sh` on signoff_1 |
+| Setup at 980.4 ps, top | WNS >= 0 | +0.2 ps (func, SS), `u_datapath.sweep_busy` into the flowset pick registers | signoff_1 section 5 sign-off |
+| Hold at 980.4 ps, top | WNS >= 0 | +1.1 ps (FF) | signoff_1 section 5 sign-off |
+| Flat timing of the block | as each level | func: setup -2.0 ps at SS (partition 3 into `scan_out[14]` and the allocator's occupancy counters), hold +3.3 ps at FF; paths to SI false in functional mode where SE is held at 0 | `scripts/flat_timing.sh` on signoff_1 section 5 |
 | Setup at 941.2 ps (1.0625 GHz, by ECO), partition | WNS >= 0 after ECO | +29.9 ps (func, SS), hold +5.6 ps (FF); no instance touched | signoff_1, sign-off of gyre_link_eco |
-| Setup at 941.2 ps (1.0625 GHz, by ECO), top | WNS >= 0 after ECO | -19.1 ps (func, SS) on 11 endpoints after round 1 (523 flavour swaps, 0.8% of the cells, no net rerouted), from -37.5 ps judged on the base; not signed off | signoff_1 ECO round 1 sign-off |
+| Setup at 941.2 ps (1.0625 GHz, by ECO), top | WNS >= 0 after ECO | -20.2 ps (func, SS) judged by the round after round 1 (587 flavour swaps, no net rerouted), from -39.0 ps judged on the base; round 2 killed for memory; not signed off | top_eco section 8 |
 | Throughput, four links | 1,088 Gb/s | 1,088.2 Gb/s in both measuring windows | bench run workload |
 | SLVT share | at most 25% of cells | gyre_link 3.3%, gyre_ltx 9.3% | `make targets` on signoff_1 |
 | Partition starting utilization | 54% | 53.4% at floorplan, 57.5% routed | link_trial_placement, link_route_4 |
-| Static IR drop, shared 1% partition and 2% top | 3% per rail in all | partition 0.47%, top 0.82% (VDD) and 0.79% (VSS) | signoff_1 sign-off |
+| Static IR drop, shared 1% partition and 2% top | 3% per rail in all | partition 0.47%, top 0.82%; 1.29% summed | signoff_1 sign-off (section 5 for the top) |
 | Channels between partitions | at most 12 um | 7.99 to 8.04 um | top_trial_placement |
 | Outline | about 2:1 | 438.4 x 219.2 um, 2.00:1 | top_trial_placement |
 | M7 reserved for the network spine | one third of the tracks | 2,323 of 6,850 (33.9%) | top_trial_placement |
 | Cells | about 100,000 | 115,189: 61,301 in the top and 13,472 in each partition (cells that the targets script counts) | `make targets` on signoff_1 |
-| Clock arrival across the levels | the project's bound of 5% of the period (49 ps) | SS: the partitions' registers 63.0 ps before the top's (mean insertion 289 against 352 ps); FF: all groups within 49 ps | `make targets` on signoff_1 |
+| Clock arrival across the levels | the project's bound of 5% of the period (49 ps) | SS: top registers 460 ps, partitions' registers 457 to 463 ps, SRAMs 435 ps (top) and 486 to 492 ps (partitions); FF: all groups within 10 ps of the top's registers, SRAMs within 26 ps | `make targets` on signoff_1 section 5 |
 | SRAMs | 32 | 32 (4 in the top, 7 per partition) | `make targets` |
 | Credit return | within 5 cycles of the partition's pins | 4 register stages on each of the 32 paths | `make targets` |
 | Coverage | 90% of lines and branches | gyre_ltx 99.8% and 99.7%, gyre_link 100% and 100% | top_route_3 and link_route_4 sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control | gyre_ltx 30 and 19, gyre_link 29 and 20, with the extra bench run | bench runs of commit `2428b17` |
-| DRC and LVS | no class of error beyond a stock block's | partition: DRC passes (on 36 of 130 windows that the tool drew; 16,410 markers in 14 rules stock blocks break too), LVS passes; top: DRC passes (on 194 of 968 windows; 377,214 markers in 15 rules stock blocks break too), LVS passes (metal and vias traced to pins, no LVS deck) | signoff_1 sign-off |
+| DRC and LVS | no class of error beyond a stock block's | partition: DRC passes (on 36 of 130 windows that the tool drew; 16,410 markers in 14 rules stock blocks break too), LVS passes; top: DRC passes (on 194 of 968 windows; 377,166 markers in 15 rules stock blocks break too), LVS passes (metal and vias traced to pins, no LVS deck) | signoff_1 sign-off (section 5 for the top) |
 
 ## Layout of the repository
 
@@ -119,36 +124,39 @@ RTL at full size, frozen at `cbbf34f`; testbench with eleven runs and an
 extra 2.1-million-cycle run for a long counter, all passing, with coverage
 and mutants above their bars at both levels; constraints for both modes; the
 flow from synthesis to GDS and hand-off views; the partition signed off in
-both bins from one `make signoff` (run signoff_1), and with `--release`;
-at the top, setup, hold, clocks and static IR drop (run signoff_1); the
-project's own scripts (scan flush, four-state
-simulation, targets, flat timing), each shown to fail on a bad input kept in
-`tests/cases/`.
+both bins from two runs of `make signoff` on an empty folder (signoff_1
+and signoff_2), and with `--release`; at the top, every check of the layout
+and timing at 980.4 ps on signoff_1's top with the post-route stage of
+commit `c4fa4b0`, slew included; the project's own scripts (scan flush,
+four-state simulation, targets, flat timing), each shown to fail on a bad
+input kept in `tests/cases/` or named in its run record; the clock arrival
+across the levels (within 3 ps at SS, once its check read the extraction
+back, commit `aeb18ae`).
 
 Open, as listed in `signoff/pending` and in `runs/`:
 
-- gyre_ltx (run signoff_1): 8 pins at SS over the 320 ps slew limit, in
-  both modes. Four input ports each feed a hold buffer (HB2xp67, the
-  strongest hold cell) beside the port, which drives about 50 um of wire
-  into an input buffer that placement put near its loads; the post-route
-  stage sizes up the driver of every other net over a limit and reports
-  these. The input buffers belong beside their ports, which changes the
-  placement stage and calls for a new build of the top.
-- Own targets (run signoff_1): across the levels at SS the partitions'
-  registers are clocked 63.0 ps before the top's against the project's
-  bound of 49 ps; the SLVT, SRAM, credit return and summed IR drop (1.29%)
-  lines pass.
-- Flat timing (run signoff_1): func setup -60.1 ps at SS from `scan_in[15]`
-  through the top's repeaters into partition 3's input hold buffers and
-  first scan flop, which the partition's view, one value a pin at an ideal
-  edge, cannot show; hold passes flat in both modes.
+- gyre_ltx: no run yet gives `SIGNOFF PASS`. signoff_1's top with the
+  post-route stage of `c4fa4b0` fails only on two stale pending rows (since
+  removed) and on the recorded count of timing exceptions, which a run with
+  `--record` renews (runs/signoff_1.rst, section 5.3). Run signoff_2, which
+  rebuilds both levels from an empty folder at commit `68af4b5`, was in the
+  top's detailed route when this was written.
+- Flat timing (signoff_1, section 5): func setup -2.0 ps at SS from
+  partition 3 into `scan_out[14]` and the allocator's occupancy counters.
+  The partitions' clock pins see a 73 ps edge from branch buffers that
+  drive two pins each, where their views assume an ideal edge; commit
+  `68af4b5` puts a buffer beside each pin, in run signoff_2. Hold passes
+  flat in both modes.
 - The post-route stage repairs hold in a session of both corners, which
   reads axi_clk and some scan inputs too pessimistic (`flow_eco_hold`).
-- The top's timing ECO to 941.2 ps: round 1 (flavour swaps) on the
-  signoff_1 base leaves setup at -19.1 ps at SS on 11 endpoints, worst
-  `scan_in[13]` into partition 3; rounds 2 (sizes at SS) and 3 (hold at FF
-  alone) are written and have not run, nor have the top's ECO views, the
-  release runs of the two top configurations, or release 1.0.
+- The top's timing ECO to 941.2 ps: round 1 (flavour swaps) on signoff_1's
+  top with the post-route stage of `c4fa4b0` takes setup from -39.0 to
+  -20.2 ps at SS as the round judges it, worst `scan_in[13]` into partition
+  3, a path that sign-off's functional mode now sets false (commit
+  `ea84b0d`); round 2 (sizes at SS) was killed for memory in its detailed
+  route and round 3 (hold at FF alone) has not run; no ECO sign-off of the
+  top, no top ECO views, no release runs of the two top configurations and
+  no release 1.0.
 - Mutants #98 of the top (link fields loaded while `lnk_valid` is low) and
   #28 of the partition (`cfg_rdata` driven while `cfg_ack` is low) survive.
   Each changes an output only in cycles in which the Gyre-LTX Interface and
