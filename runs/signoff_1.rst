@@ -461,7 +461,13 @@ false path to the partitions' scan inputs (commit ``ea84b0d``)::
     fail exceptions: 13, recorded as 12 (within 0.02)
 
 The rows were removed from ``signoff/pending``; the record follows from the
-next run with ``--record``. Every other check passed: slack, clocks (port
+next run with ``--record``. Run again alone with the renewed list
+(``signoff run signoff/gyre_ltx.toml --only electrical --out
+build/signoff/gyre_ltx_electrical -j 4``, a partial run, so no sign-off)::
+
+    PASS  electrical   13 of 13 items passed, 618 s
+
+In the full run every other check passed: slack, clocks (port
 skew 36.7 ps), corners, DRC (194 of 968 windows; 377,166 markers in 15
 rules that stock blocks break too, not judged), LVS, IR drop, equivalence,
 bench, coverage, mutants, gate simulation, crossings, power, faults and the
@@ -512,14 +518,18 @@ that runs nothing (seen to fail with ``CHECK_TARGETS=no_such_target``).
 
 Flat timing, both netlists with each copy's extraction:
 
-=====  ======  ===============  ===============
-Mode   Corner  Setup flat (ps)  Hold flat (ps)
-=====  ======  ===============  ===============
-func   SS      -2.0             +17.7
-func   TT      +106.4           +18.6
-func   FF      +175.0           +3.3
-shift  SS      +4,685.9         +7.1
-=====  ======  ===============  ===============
+=====  ======  ===============  ==============  ===============  ==============
+Mode   Corner  Setup flat (ps)  Setup top (ps)  Hold flat (ps)   Hold top (ps)
+=====  ======  ===============  ==============  ===============  ==============
+func   SS      -2.0             +0.2            +17.7            +13.7
+func   TT      +106.4           +122.6          +18.6            +10.6
+func   FF      +175.0           +183.4          +3.3             +1.1
+shift  SS      +4,685.9         +4,685.9        +7.1             +13.7
+shift  TT      +4,791.8         +4,791.8        +12.7            +10.6
+shift  FF      +4,854.3         +4,854.6        +5.3             +1.1
+=====  ======  ===============  ==============  ===============  ==============
+
+``scripts/flat_timing.sh`` ends on ``FLAT FAIL`` for the one miss below.
 
 In functional mode the session now sets false the paths to SI of each scan
 flop whose SE pin its constant propagation reads at 0 (commit ``6c43349``:

@@ -45,7 +45,7 @@ every figure that rests on an SRAM is an estimate.
 | Hold with 8 ps uncertainty, partition | WNS >= 0 at every corner | +5.6 ps (func, FF) | signoff_1, sign-off |
 | Setup at 980.4 ps, top | WNS >= 0 | +0.2 ps (func, SS), `u_datapath.sweep_busy` into the flowset pick registers | signoff_1 section 5 sign-off |
 | Hold at 980.4 ps, top | WNS >= 0 | +1.1 ps (FF) | signoff_1 section 5 sign-off |
-| Flat timing of the block | as each level | func: setup -2.0 ps at SS (partition 3 into `scan_out[14]` and the allocator's occupancy counters), hold +3.3 ps at FF; paths to SI false in functional mode where SE is held at 0 | `scripts/flat_timing.sh` on signoff_1 section 5 |
+| Flat timing of the block | as each level | func: setup -2.0 ps at SS (partition 3 into `scan_out[14]` and the allocator's occupancy counters), hold +3.3 ps at FF; shift: hold +5.3 ps at FF, setup as the levels; paths to SI false in functional mode where SE is held at 0 | `scripts/flat_timing.sh` on signoff_1 section 5 |
 | Setup at 941.2 ps (1.0625 GHz, by ECO), partition | WNS >= 0 after ECO | +29.9 ps (func, SS), hold +5.6 ps (FF); no instance touched | signoff_1, sign-off of gyre_link_eco |
 | Setup at 941.2 ps (1.0625 GHz, by ECO), top | WNS >= 0 after ECO | -20.2 ps (func, SS) judged by the round after round 1 (587 flavour swaps, no net rerouted), from -39.0 ps judged on the base; round 2 killed for memory; not signed off | top_eco section 8 |
 | Throughput, four links | 1,088 Gb/s | 1,088.2 Gb/s in both measuring windows | bench run workload |
@@ -127,7 +127,8 @@ flow from synthesis to GDS and hand-off views; the partition signed off in
 both bins from two runs of `make signoff` on an empty folder (signoff_1
 and signoff_2), and with `--release`; at the top, every check of the layout
 and timing at 980.4 ps on signoff_1's top with the post-route stage of
-commit `c4fa4b0`, slew included; the project's own scripts (scan flush,
+commit `c4fa4b0`, slew included (electrical passes alone with the renewed
+pending list); the project's own scripts (scan flush,
 four-state simulation, targets, flat timing), each shown to fail on a bad
 input kept in `tests/cases/` or named in its run record; the clock arrival
 across the levels (within 3 ps at SS, once its check read the extraction
