@@ -58,11 +58,14 @@ $(ECO_BASE_DIR)/7_final.odb $(ECO_BASE_DIR)/parasitics/7_final.spef:
 # round_rule ROUND INPUT_DIR PREVIOUS_ROUND: a round reads the database and
 # extraction of the round before it, or of the frozen database.  It edits
 # at the corners that ECO_ROUND_CORNERS_ROUND names, else at ECO_CORNERS.
+# ECO_ROUND_MODE_ROUND = func times the round under sign-off's functional
+# constraints (test controls held at 0), else under the flow's (free).
 define round_rule
 .PHONY: eco-$(1)
 eco-$(1): $(3)
-	@STAGE_SETTINGS='$$(STAGE_SETTINGS) $$(foreach variable,$$(ECO_VARIABLES) ECO_ROUND_CORNERS_$(1),$$(variable)=$$($$(variable)))' \
+	@STAGE_SETTINGS='$$(STAGE_SETTINGS) $$(foreach variable,$$(ECO_VARIABLES) ECO_ROUND_CORNERS_$(1) ECO_ROUND_MODE_$(1),$$(variable)=$$($$(variable)))' \
 	    $$(ECO_ENVIRONMENT) BUILD_DIR=$$(ECO_DIR)/$(1) ECO_INPUT_DIR=$(2) ECO_ROUND_SCRIPT=eco/$$(DESIGN)/$(1).tcl \
+	    ECO_ROUND_MODE=$$(ECO_ROUND_MODE_$(1)) \
 	    FLOW_CORNERS='$$(or $$(ECO_ROUND_CORNERS_$(1)),$$(ECO_CORNERS))' \
 	    VIEW_CORNER=$$(firstword $$(or $$(ECO_ROUND_CORNERS_$(1)),$$(ECO_CORNERS))) \
 	    $$(STAGE) $(1) $$(ECO_DIR)/$(1)/7_final.gds $$(ECO_INPUTS) eco/$$(DESIGN)/$(1).tcl \

@@ -20,3 +20,9 @@ ECO_ROUND_CORNERS_round1 = SS
 # Sizes at the slow corner, then hold at the fast corner alone
 ECO_ROUND_CORNERS_round2 = SS
 ECO_ROUND_CORNERS_round3 = FF
+
+# The setup rounds time sign-off's functional constraints, with the test
+# controls held at 0; the hold round times the flow's, with them free, so
+# that shift paths get hold too
+ECO_ROUND_MODE_round1 = func
+ECO_ROUND_MODE_round2 = func

@@ -42,9 +42,28 @@ set round [file rootname [file tail $round_script]]
 
 # A routed database at the ECO period on its own extraction, at every
 # loaded corner
+#
+# The flow's constraints leave scan_en and test_mode free, so that hold
+# repair also covers the shift paths, and so time the scan paths at the
+# functional clock too.  A round with ECO_ROUND_MODE func is judged and
+# edited under sign-off's functional constraints instead, with the test
+# controls held at 0: the flow's constraints read signoff_1's top after
+# round 1 at -20.2 ps on scan_in[13] into partition 3's scan input, a path
+# that sign-off's functional mode sets false.
 proc load_routed {dir} {
   read_db $dir/7_final.odb
-  read_constraints
+  if {[info exists ::env(ECO_ROUND_MODE)] && $::env(ECO_ROUND_MODE) eq "func"} {
+    set ::clock_period_ps $::env(CLOCK_PERIOD_PS)
+    set ::flow_test_pins_free 0
+    read_sdc $::env(SDC_FUNC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_dont_use_cells
+  } elseif {[info exists ::env(ECO_ROUND_MODE)] && $::env(ECO_ROUND_MODE) ne ""} {
+    error "round: unknown ECO_ROUND_MODE $::env(ECO_ROUND_MODE)"
+  } else {
+    read_constraints
+  }
   foreach name $::corners {
     if {[llength $::corners] > 1} {
       read_spef -corner $name $dir/parasitics/7_final.spef
