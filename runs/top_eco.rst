@@ -393,3 +393,17 @@ base (c4fa4b0)      round     -39.0      -5,200.7    +2.8     n/a       0
 round1              round     -20.2      -90.2       +2.8     587       587
 round2              (killed)  n/r        n/r         n/r      114       n/r
 ==================  ========  =========  ==========  =======  ========  ========
+
+Commit ``068b90c`` has the top's setup rounds judged and edited under
+sign-off's functional constraints, with the test controls held at 0
+(``ECO_ROUND_MODE_round1`` and ``_round2`` = ``func``); round 3 keeps the
+flow's, with them free, so that shift paths get hold too. A judging session
+of round 1's database under them (``ECO_STEP=judge`` at SS, by hand, its
+report in a scratch folder)::
+
+    # round2 before at 941.2 ps (SS): setup WNS -15.1 ps TNS -55.2 ps, hold WNS 17.6 ps TNS 0.0 ps, 0 slew, 0 capacitance
+
+with 9 endpoints short: ``u_datapath.sweep_busy`` into ``u_pick.order_q``
+(-15.1 to -5.2 ps) and ``g_port[1].u_flowset.f2_pick`` (-12.6 and -1.4 ps),
+and ``ing3_hdr[0]`` into three ``pin_vl_select_q`` registers of port 3
+(-0.8 to -0.4 ps). That is what round 2 is left to size.

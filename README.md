@@ -29,8 +29,9 @@ top (the partitions' clock pins see a slower edge than their views assume);
 commit `68af4b5` puts a buffer beside each partition clock pin, in run
 signoff_2, whose top was in detailed routing when this was written
 (runs/signoff_2.rst). The top's ECO to 941.2 ps has run its first round
-(587 flavour swaps, no net rerouted; -39.0 to -20.2 ps judged at SS); its
-second round was killed for memory and has no result.
+(587 flavour swaps, no net rerouted; -39.0 to -20.2 ps judged at SS, -15.1 ps
+under sign-off's functional constraints, which the setup rounds now time);
+its second round was killed for memory and has no result.
 
 ## Targets and results
 
