@@ -69,3 +69,15 @@ not of the same thing; the difference was not looked into. Global route::
 (signoff_1: -96.0 ps and -27.6 ps). The detailed route started at 17:01 and
 was held at once (SIGSTOP, at 2.2 GB) while an ECO round on signoff_1's
 base needed the memory (runs/top_eco.rst, section 8); it went on at 18:08.
+
+4 Where the run stands
+======================
+
+When this record was written the top's detailed route was in its fifth
+iteration (24,054 violations after the first, then 5,611, and 56 after the
+fourth), and ``scripts/signoff.sh`` was waiting for the top's flow; the
+top's post-route stage, sign-off, ECO rounds and the own scripts had not
+run. Later commits change only the ECO rounds (``068b90c``, the setup
+rounds time sign-off's functional constraints) and the records, so the run
+goes on in the same folder from the first stage not yet done, with the
+clone moved to the newest commit before the ECO rounds start.
