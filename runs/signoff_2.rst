@@ -77,7 +77,8 @@ When this record was written the top's detailed route was in its fifth
 iteration (24,054 violations after the first, then 5,611, and 56 after the
 fourth), and ``scripts/signoff.sh`` was waiting for the top's flow; the
 top's post-route stage, sign-off, ECO rounds and the own scripts had not
-run. Later commits change only the ECO rounds (``068b90c``, the setup
-rounds time sign-off's functional constraints) and the records, so the run
+run. Later commits change the ECO rounds (``068b90c``, the setup rounds
+time sign-off's functional constraints), the targets script (``fa18835``)
+and the records, none of them a stage of the first bin's flow, so the run
 goes on in the same folder from the first stage not yet done, with the
 clone moved to the newest commit before the ECO rounds start.
