@@ -49,6 +49,7 @@ s1 c4fa4b0 ECO r1 (941.2)     gyre_ltx    judged     -20.2       -90.2       +2.
 signoff_2                     gyre_link   sign-off   +66.2       0           +5.6    0         0       11,268 die
 signoff_2 (941.2 ps)          gyre_link   sign-off   +29.9       0           +5.6    0         0       11,268 die
 signoff_2                     gyre_ltx    groute     -82.1       -122.9      -62.0   0         n/r     96,097 die
+signoff_2 (routed)            gyre_ltx    route      -25.1       n/a         -6.4    0         0       96,097 die
 ============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and
@@ -83,4 +84,5 @@ sign-off; runs/signoff_1.rst, sections 5.2 and 5.3), and s1 c4fa4b0 ECO r0
 and r1 the judging sessions of the top's first ECO round on it
 (top_eco.rst, section 8). The signoff_2 rows come from the second
 ``make signoff`` on an empty build folder (runs/signoff_2.rst), whose top
-was in detailed routing when the record was written.
+was in its post-route stage when the record was written; its routed row
+gives that stage's judging sessions, as for top_route_4.

@@ -73,12 +73,19 @@ base needed the memory (runs/top_eco.rst, section 8); it went on at 18:08.
 4 Where the run stands
 ======================
 
-When this record was written the top's detailed route was in its fifth
-iteration (24,054 violations after the first, then 5,611, and 56 after the
-fourth), and ``scripts/signoff.sh`` was waiting for the top's flow; the
-top's post-route stage, sign-off, ECO rounds and the own scripts had not
-run. Later commits change the ECO rounds (``068b90c``, the setup rounds
-time sign-off's functional constraints), the targets script (``fa18835``)
-and the records, none of them a stage of the first bin's flow, so the run
-goes on in the same folder from the first stage not yet done, with the
-clone moved to the newest commit before the ECO rounds start.
+The detailed route ended at 19:57 (10,463 s with the 67 minutes held;
+24,054 violations after the first iteration, then 5,611, 4,907, 424, 56, 5,
+5 and 0). The post-route stage judged it::
+
+    eco: 6_2_route.odb at SS alone, setup -25.1 ps, hold 29.6 ps, 52 electrical violations
+    eco: 6_2_route.odb at FF alone, setup 169.6 ps, hold -6.4 ps, 53 electrical violations
+    eco: pass 1 repairs setup, electrical violations and hold at both corners
+
+(signoff_1's routed top: -25.6 ps, +17.1 ps, +182.4 ps, -4.6 ps, 41 and 40)
+and was in its first pass of repair when this record was written; the
+top's sign-off, ECO rounds and the own scripts had not run. Later commits
+change the ECO rounds (``068b90c``, the setup rounds time sign-off's
+functional constraints), the targets script (``fa18835``) and the records,
+none of them a stage of the first bin's flow, so the run goes on in the
+same folder from the post-route stage, with the clone moved to the newest
+commit before the ECO rounds start.

@@ -27,8 +27,9 @@ recorded count of timing exceptions, which the next run with `--record`
 renews. Flat timing misses setup by 2.0 ps at SS from partition 3 into the
 top (the partitions' clock pins see a slower edge than their views assume);
 commit `68af4b5` puts a buffer beside each partition clock pin, in run
-signoff_2, whose top was in detailed routing when this was written
-(runs/signoff_2.rst). The top's ECO to 941.2 ps has run its first round
+signoff_2, whose top was routed (setup -25.1 ps at SS before its post-route
+stage) and in that stage when this was written (runs/signoff_2.rst).
+The top's ECO to 941.2 ps has run its first round
 (587 flavour swaps, no net rerouted; -39.0 to -20.2 ps judged at SS, -15.1 ps
 under sign-off's functional constraints, which the setup rounds now time);
 its second round was killed for memory and has no result.
@@ -142,7 +143,7 @@ Open, as listed in `signoff/pending` and in `runs/`:
   removed) and on the recorded count of timing exceptions, which a run with
   `--record` renews (runs/signoff_1.rst, section 5.3). Run signoff_2, which
   rebuilds both levels from an empty folder at commit `68af4b5`, was in the
-  top's detailed route when this was written.
+  top's post-route stage when this was written.
 - Flat timing (signoff_1, section 5): func setup -2.0 ps at SS from
   partition 3 into `scan_out[14]` and the allocator's occupancy counters.
   The partitions' clock pins see a 73 ps edge from branch buffers that
