@@ -169,8 +169,11 @@ The block has 20 scan chains. Partition ``k`` holds four of them, on
 [19:16]. Shift mode holds ``test_mode`` and ``scan_en`` at 1, ``rst_n`` and
 ``axi_rst_n`` at 1, and runs ``clk`` at 100 MHz. The functional mode holds
 ``test_mode`` and ``scan_en`` at 0. The library's scan flop has an inverted
-output only, so a chain may invert. Chain lengths are to be measured at scan
-insertion.
+output only, so a chain may invert. At scan insertion in run signoff_2 (Gyre-LTX
+Run Register) each partition's four chains held 462 to 463 flops and each of
+the top's four held 2,154, so a full load or unload takes 2,154 shift cycles,
+21.5 us at 100 MHz. The scan insertion report of each level gives the order
+of each chain.
 
 10 Second Speed Bin
 ===================
@@ -204,8 +207,10 @@ Every port in shift mode                  40%         45.156%
 ========================================  ==========  ===========
 
 The partition's second-bin database signs off at 941.2 ps with setup
-+30.1 ps at the slow corner and hold +4.3 ps at the fast corner, one buffer
-added to the first bin's database (run link_eco_r1 of the Gyre-LTX Run
++29.9 ps at the slow corner and hold +5.6 ps at the fast corner, with no
+instance touched (runs signoff_1 and signoff_2 of the Gyre-LTX Run
 Register). Its hold margin at the ports is that of the first bin, so the
 hold of the ``xb_`` and ``rev_`` inputs across the levels is judged by flat
-timing in both bins. The top's ECO rounds have not been run.
+timing in both bins. The top's second bin is not signed off: its first ECO
+round has run on an earlier routed top (run top_eco), and the Run Register
+gives where its rounds stand.

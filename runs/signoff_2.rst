@@ -89,3 +89,49 @@ functional constraints), the targets script (``fa18835``) and the records,
 none of them a stage of the first bin's flow, so the run goes on in the
 same folder from the post-route stage, with the clone moved to the newest
 commit before the ECO rounds start.
+
+5 The post-route stage's first pass, read
+=========================================
+
+The stage's first pass on the routed top was cut at the end of the session
+that started it, after its own judge of the result (from the stage's log
+and reports, ``eco.log``, ``eco_judge_SS_timing.rpt``,
+``eco_judge_FF_timing.rpt``)::
+
+    eco: 12 repeaters on 4 nets into the partitions
+    eco: electrical violation left on net14581, driven by BUFx24_ASAP7_75t_L, the strongest
+    eco: 6_3_eco_pass1.odb at SS alone, setup -43.4 ps, hold 29.6 ps, 0 electrical violations
+    eco: 6_3_eco_pass1.odb at FF alone, setup 186.4 ps, hold 2.1 ps, 25 electrical violations
+
+Setup read worse than before the pass (-25.1 ps), yet with a total of
+-43.4 ps: one endpoint. It is ``scan_in[15]`` into ``u_link3/scan_in[3]``,
+whose net got three of the pass's repeaters (162 ps in all), timed at the
+functional period because the flow's constraints leave the test controls
+free. Sign-off's functional constraints set that path false (section 4.3
+of the specification), and shift mode times it at 10 ns. The next worst
+endpoint read +7.6 ps (``u_datapath.u_alloc.occupancy_q[154]``), so the
+pass had repaired the functional setup misses; the second pass spent its
+resizing on the scan path (-22.2 ps) and was routing when it was cut.
+
+The 25 pins at FF are all loads of ``net14581``: a BUFx24, the strongest
+buffer, drives 91 loads (crossbar selects from
+``g_port[3].u_ingress.read_pointer_q[0]``) over 20 x 17 um. Its near loads
+read 52 ps and its far ones 313 ps at SS and 344 ps at FF against 320 ps;
+the wire's resistance, not the driver, sets the far edge, so no size-up
+mends it, and the stage left it in each pass.
+
+Commit ``5866f46`` changes the top's post-route settings
+(``flow/gyre_ltx/eco.tcl``) for both:
+
+* the paths into the partitions' scan inputs are set false for setup in
+  the flow's timing, as sign-off's functional constraints have them (their
+  hold checks stay);
+* a net over its slew limit whose driver is already the strongest buffer
+  gives its loads over half the limit to a BUFx12f of the driver's flavour
+  at their centre.
+
+Tried on the first pass's database in a session of its own (not a stage):
+``net14581`` gives 65 of its 91 loads to the new buffer, and the worst
+setup endpoint in the flow's constraints reads +7.6 ps. The stage then ran
+again from its first pass in the same folder (the stages before it up to
+date).
