@@ -50,6 +50,10 @@ signoff_2                     gyre_link   sign-off   +66.2       0           +5.
 signoff_2 (941.2 ps)          gyre_link   sign-off   +29.9       0           +5.6    0         0       11,268 die
 signoff_2                     gyre_ltx    groute     -82.1       -122.9      -62.0   0         n/r     96,097 die
 signoff_2 (routed)            gyre_ltx    route      -25.1       n/a         -6.4    0         0       96,097 die
+signoff_2 (post-route)        gyre_ltx    route      +7.3        n/a         +1.8    0         0       96,097 die
+signoff_2                     gyre_ltx    sign-off   +7.3        0           +7.0    0         0       96,097 die
+s2 ECO r0 (941.2)             gyre_ltx    judged     -31.9       -6,917.8    +7.0    0         0       96,097 die
+s2 ECO r1 (941.2)             gyre_ltx    judged     -8.0        -18.8       +7.0    0         0       96,097 die
 ============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and
@@ -84,5 +88,10 @@ sign-off; runs/signoff_1.rst, sections 5.2 and 5.3), and s1 c4fa4b0 ECO r0
 and r1 the judging sessions of the top's first ECO round on it
 (top_eco.rst, section 8). The signoff_2 rows come from the second
 ``make signoff`` on an empty build folder (runs/signoff_2.rst), whose top
-was in its post-route stage when the record was written; its routed row
-gives that stage's judging sessions, as for top_route_4.
+went on at later commits in the same folder; its routed row
+gives that stage's judging sessions, as for top_route_4. Its post-route
+row gives the same stage's judgement after its second and last pass, and
+the next row the top's sign-off (SIGNOFF PASS; record signoff_2,
+section 6). The rows s2 ECO r0 and r1 are the judging sessions of the
+top's first ECO round on signoff_2's top at 941.2 ps, under sign-off's
+functional constraints (record top_eco, section 9).

@@ -407,3 +407,46 @@ with 9 endpoints short: ``u_datapath.sweep_busy`` into ``u_pick.order_q``
 (-15.1 to -5.2 ps) and ``g_port[1].u_flowset.f2_pick`` (-12.6 and -1.4 ps),
 and ``ing3_hdr[0]`` into three ``pin_vl_select_q`` registers of port 3
 (-0.8 to -0.4 ps). That is what round 2 is left to size.
+
+9 Round 1 on the base of run signoff_2
+======================================
+
+Run signoff_2's top (record signoff_2, section 6) is the base of these
+rounds; the partition's second bin comes from the same run (SIGNOFF PASS
+gyre_link_eco). ``make top-eco-round1 THREADS=3`` in the run's folder, at
+commit ``5866f46``, beside the top's first-bin sign-off (1,307 s). The
+round times sign-off's functional constraints at 941.2 ps, with the test
+controls held at 0 (commit ``068b90c``), at SS alone for its swaps::
+
+    # round1 before at 941.2 ps (SS): setup WNS -31.9 ps TNS -6917.8 ps, hold WNS 28.8 ps TNS 0.0 ps, 0 slew, 0 capacitance
+    # round1 before at 941.2 ps (FF): setup WNS 164.5 ps TNS 0.0 ps, hold WNS 7.0 ps TNS 0.0 ps, 0 slew, 0 capacitance
+    [INFO RSZ-0051] Resized 489 instances: 0 up, 0 up match, 0 down, 489 VT
+    round1: 489 instances touched, 0 nets rerouted
+    # round1 after at 941.2 ps (SS): setup WNS -8.0 ps TNS -18.8 ps, hold WNS 28.8 ps TNS 0.0 ps, 0 slew, 0 capacitance
+    # round1 after at 941.2 ps (FF): setup WNS 164.5 ps TNS 0.0 ps, hold WNS 7.0 ps TNS 0.0 ps, 0 slew, 0 capacitance
+
+Worst endpoints before the round: ``u_link3`` into
+``u_alloc.occupancy_q[154]`` (-31.9 ps) and
+``g_port[2].u_queue.entry_length[2]`` into ``u_alloc.credit_q[24]`` and
+``[22]`` (-31.4 and -30.6 ps). After it, five endpoints are short:
+``u_datapath.sweep_busy`` into ``u_pick.order_q[38]``, ``[41]``, ``[49]``
+and ``[29]`` (-8.0, -7.3, -1.7, -1.6 ps) and
+``g_port[0].u_queue.front_vl_select[6]`` into ``u_alloc.credit_q[258]``
+(-0.2 ps), the same loop that was left after round 1 on signoff_1's base.
+The SLVT share of the top's cells rises from 9.2% to 10.0%
+(``round1_cells.txt``). The 489 swaps are 0.8% of the level's 61,468
+instances.
+
+==================  ========  =========  ==========  =======  ========  ========
+Database            Judged    Setup SS   TNS SS      Hold FF  Touched   Touched
+                    by        func (ps)  func (ps)   func     in the    in all
+                                                     (ps)     round
+==================  ========  =========  ==========  =======  ========  ========
+base (signoff_2)    round     -31.9      -6,917.8    +7.0     n/a       0
+round1              round     -8.0       -18.8       +7.0     489       489
+==================  ========  =========  ==========  =======  ========  ========
+
+Rounds 2 (sizes at SS, with routing) and 3 (hold at FF alone) have not run
+on this base: the detailed route of a round takes about 30 GB, which does
+not fit beside the base's sign-off, and the session ended before either
+could run alone. No ECO sign-off of the top.

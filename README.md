@@ -10,29 +10,23 @@ and CRC-32, and keep a 256-flit replay buffer. Registers are reached over
 AXI4-Lite. The block is designed for 1.02 GHz in its first speed bin and
 1.0625 GHz after timing ECO.
 
-![Top level with its four partitions, routed (run signoff_1, final database of section 4; power grid, fill and wires on M6 and above hidden)](runs/pictures/signoff_1_top.png)
+![Top level with its four partitions, routed (run signoff_2, final database; power grid, fill and wires on M6 and above hidden)](runs/pictures/signoff_2_top.png)
 
-The design is **not signed off**. RTL freeze is declared at commit `cbbf34f`.
-The partition signs off in both bins (`SIGNOFF PASS gyre_link` at 980 ps
-and `SIGNOFF PASS gyre_link_eco` at 941.2 ps) in two runs of `make signoff`
-on an empty build folder, signoff_1 and signoff_2, with the same figures.
-The top's figures below come from signoff_1's top (runs/signoff_1.rst,
-section 5), built with the flow of commit `7123b2a` and taken through the
-post-route stage of commit `c4fa4b0`, which buffers the four hold-cell nets
-that missed the slew limit. Its sign-off at 980.4 ps (commit `68af4b5`)
-passes every check of the layout and timing (setup +0.2 ps at SS, hold
-+1.1 ps at FF, slew, IR drop, DRC, LVS) and fails only on bookkeeping: two
-pending rows for the slew that no longer fails, since removed, and the
-recorded count of timing exceptions, which the next run with `--record`
-renews. Flat timing misses setup by 2.0 ps at SS from partition 3 into the
-top (the partitions' clock pins see a slower edge than their views assume);
-commit `68af4b5` puts a buffer beside each partition clock pin, in run
-signoff_2, whose top was routed (setup -25.1 ps at SS before its post-route
-stage) and in that stage when this was written (runs/signoff_2.rst).
-The top's ECO to 941.2 ps has run its first round
-(587 flavour swaps, no net rerouted; -39.0 to -20.2 ps judged at SS, -15.1 ps
-under sign-off's functional constraints, which the setup rounds now time);
-its second round was killed for memory and has no result.
+The first speed bin is **signed off** at both levels: run signoff_2, one
+`make signoff RECORD=--record` begun on an empty build folder, gives
+`SIGNOFF PASS gyre_link`, `SIGNOFF PASS gyre_link_eco` and
+`SIGNOFF PASS gyre_ltx` (980.4 ps), flat timing passes in both modes at
+every corner, and every own script passes (Run signoff_2, section 6).
+RTL freeze is declared at commit `cbbf34f`. The run's stages ran at commits
+`68af4b5` (every stage of both levels up to the top's detailed route) and
+`5866f46` (the top's post-route stage, final database and views, and the
+top's sign-off); the run went on in the same folder across sessions, and its
+top sign-off step was run by hand with 12 jobs in place of the script's 4
+(the record says so). The **second bin is not signed off** at the top: the
+partition passes at 941.2 ps (`SIGNOFF PASS gyre_link_eco`), and the top's
+first ECO round on signoff_2's top takes setup from -31.9 ps to -8.0 ps at
+SS as the round judges it (489 flavour swaps, no net rerouted); rounds 2
+and 3, the top's ECO sign-off, its views and release 1.0 are open.
 
 ## Targets and results
 
@@ -43,27 +37,27 @@ every figure that rests on an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 980 ps (1.02 GHz), partition | WNS >= 0, every mode and corner | +66.2 ps (func, SS) | signoff_1, sign-off |
-| Hold with 8 ps uncertainty, partition | WNS >= 0 at every corner | +5.6 ps (func, FF) | signoff_1, sign-off |
-| Setup at 980.4 ps, top | WNS >= 0 | +0.2 ps (func, SS), `u_datapath.sweep_busy` into the flowset pick registers | signoff_1 section 5 sign-off |
-| Hold at 980.4 ps, top | WNS >= 0 | +1.1 ps (FF) | signoff_1 section 5 sign-off |
-| Flat timing of the block | as each level | func: setup -2.0 ps at SS (partition 3 into `scan_out[14]` and the allocator's occupancy counters), hold +3.3 ps at FF; shift: hold +5.3 ps at FF, setup as the levels; paths to SI false in functional mode where SE is held at 0 | `scripts/flat_timing.sh` on signoff_1 section 5 |
-| Setup at 941.2 ps (1.0625 GHz, by ECO), partition | WNS >= 0 after ECO | +29.9 ps (func, SS), hold +5.6 ps (FF); no instance touched | signoff_1, sign-off of gyre_link_eco |
-| Setup at 941.2 ps (1.0625 GHz, by ECO), top | WNS >= 0 after ECO | -20.2 ps (func, SS) judged by the round after round 1 (587 flavour swaps, no net rerouted), from -39.0 ps judged on the base; round 2 killed for memory; not signed off | top_eco section 8 |
+| Setup at 980 ps (1.02 GHz), partition | WNS >= 0, every mode and corner | +66.2 ps (func, SS) | signoff_1 and signoff_2, sign-off |
+| Hold with 8 ps uncertainty, partition | WNS >= 0 at every corner | +5.6 ps (func, FF) | signoff_1 and signoff_2, sign-off |
+| Setup at 980.4 ps, top | WNS >= 0 | +7.3 ps (func, SS), `u_link3/cr_free_vl[1]` into the allocator's occupancy counters | signoff_2, sign-off |
+| Hold at 980.4 ps, top | WNS >= 0 | +7.0 ps (FF, both modes) | signoff_2, sign-off |
+| Flat timing of the block | as each level | func: setup +2.6 ps at SS (partition 3 into the occupancy counters), hold +7.0 ps at FF; shift: setup +4,594.6 ps at SS, hold +7.0 ps at FF; paths to SI false in functional mode where SE is held at 0 | `scripts/flat_timing.sh` on signoff_2 |
+| Setup at 941.2 ps (1.0625 GHz, by ECO), partition | WNS >= 0 after ECO | +29.9 ps (func, SS), hold +5.6 ps (FF); no instance touched | signoff_1 and signoff_2, sign-off of gyre_link_eco |
+| Setup at 941.2 ps (1.0625 GHz, by ECO), top | WNS >= 0 after ECO | -8.0 ps (func, SS) judged by round 1 on signoff_2's top (489 flavour swaps, no net rerouted), from -31.9 ps; rounds 2 and 3 not run on it; not signed off | top_eco section 9 |
 | Throughput, four links | 1,088 Gb/s | 1,088.2 Gb/s in both measuring windows | bench run workload |
-| SLVT share | at most 25% of cells | gyre_link 3.3%, gyre_ltx 9.3% | `make targets` on signoff_1 |
+| SLVT share | at most 25% of cells | gyre_link 3.3%, gyre_ltx 9.2% | `make targets` on signoff_2 |
 | Partition starting utilization | 54% | 53.4% at floorplan, 57.5% routed | link_trial_placement, link_route_4 |
-| Static IR drop, shared 1% partition and 2% top | 3% per rail in all | partition 0.47%, top 0.82%; 1.29% summed | signoff_1 sign-off (section 5 for the top) |
+| Static IR drop, shared 1% partition and 2% top | 3% per rail in all | partition 0.47%, top 0.82%; 1.29% summed | signoff_2 sign-off, `make targets` |
 | Channels between partitions | at most 12 um | 7.99 to 8.04 um | top_trial_placement |
 | Outline | about 2:1 | 438.4 x 219.2 um, 2.00:1 | top_trial_placement |
 | M7 reserved for the network spine | one third of the tracks | 2,323 of 6,850 (33.9%) | top_trial_placement |
-| Cells | about 100,000 | 115,189: 61,301 in the top and 13,472 in each partition (cells that the targets script counts) | `make targets` on signoff_1 |
-| Clock arrival across the levels | the project's bound of 5% of the period (49 ps) | SS: top registers 460 ps, partitions' registers 457 to 463 ps, SRAMs 435 ps (top) and 486 to 492 ps (partitions); FF: all groups within 10 ps of the top's registers, SRAMs within 26 ps | `make targets` on signoff_1 section 5 |
+| Cells | about 100,000 | 115,342: 61,454 in the top and 13,472 in each partition (cells that the targets script counts) | `make targets` on signoff_2 |
+| Clock arrival across the levels | the project's bound of 5% of the period (49 ps) | SS: top registers 483 ps, partitions' registers 491 to 496 ps, SRAMs 460 ps (top) and 520 to 524 ps (partitions); FF: top registers 291 ps, every group within 28 ps of them | `make targets` on signoff_2 |
 | SRAMs | 32 | 32 (4 in the top, 7 per partition) | `make targets` |
 | Credit return | within 5 cycles of the partition's pins | 4 register stages on each of the 32 paths | `make targets` |
 | Coverage | 90% of lines and branches | gyre_ltx 99.8% and 99.7%, gyre_link 100% and 100% | top_route_3 and link_route_4 sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control | gyre_ltx 30 and 19, gyre_link 29 and 20, with the extra bench run | bench runs of commit `2428b17` |
-| DRC and LVS | no class of error beyond a stock block's | partition: DRC passes (on 36 of 130 windows that the tool drew; 16,410 markers in 14 rules stock blocks break too), LVS passes; top: DRC passes (on 194 of 968 windows; 377,166 markers in 15 rules stock blocks break too), LVS passes (metal and vias traced to pins, no LVS deck) | signoff_1 sign-off (section 5 for the top) |
+| DRC and LVS | no class of error beyond a stock block's | partition: DRC passes (on 36 of 130 windows that the tool drew; 16,410 markers in 14 rules stock blocks break too), LVS passes; top: DRC passes (0 violations on 194 of 968 windows; 377,064 markers in 17 rules stock blocks break too), LVS passes (metal and vias traced to pins, no LVS deck) | signoff_1 (partition), signoff_2 (top) sign-off |
 
 ## Layout of the repository
 
@@ -125,41 +119,38 @@ Closed: specification, interface guide and review table; protocol models;
 RTL at full size, frozen at `cbbf34f`; testbench with eleven runs and an
 extra 2.1-million-cycle run for a long counter, all passing, with coverage
 and mutants above their bars at both levels; constraints for both modes; the
-flow from synthesis to GDS and hand-off views; the partition signed off in
-both bins from two runs of `make signoff` on an empty folder (signoff_1
-and signoff_2), and with `--release`; at the top, every check of the layout
-and timing at 980.4 ps on signoff_1's top with the post-route stage of
-commit `c4fa4b0`, slew included (electrical passes alone with the renewed
-pending list); the project's own scripts (scan flush,
+flow from synthesis to GDS and hand-off views; the first bin at 980.4 ps,
+signed off at both levels by run signoff_2 (`SIGNOFF PASS gyre_link` and
+`SIGNOFF PASS gyre_ltx`, with `--record`), with flat timing passing in both
+modes at SS, TT and FF and the project's own scripts passing (scan flush,
 four-state simulation, targets, flat timing), each shown to fail on a bad
-input kept in `tests/cases/` or named in its run record; the clock arrival
-across the levels (within 3 ps at SS, once its check read the extraction
-back, commit `aeb18ae`).
+input kept in `tests/cases/` or named in its run record; the partition's
+second bin (`SIGNOFF PASS gyre_link_eco` in runs signoff_1 and signoff_2,
+and with `--release`).
+
+How run signoff_2 was made, so that it can be judged: `make signoff` began
+on an empty build folder at commit `5614128` and was moved forward to
+`68af4b5` before the stages those commits change had run; it went on in the
+same folder in later sessions, and the top's post-route stage, final
+database and views ran at `5866f46`, which changed that stage. Its top
+sign-off step was run by hand, as the script runs it but with 12 jobs, and
+the own scripts likewise, after the make was stopped while the top's flow
+went on (Run signoff_2, section 6). A fresh `make signoff` from an empty
+folder at the current commit has not run.
 
 Open, as listed in `signoff/pending` and in `runs/`:
 
-- gyre_ltx: no run yet gives `SIGNOFF PASS`. signoff_1's top with the
-  post-route stage of `c4fa4b0` fails only on two stale pending rows (since
-  removed) and on the recorded count of timing exceptions, which a run with
-  `--record` renews (runs/signoff_1.rst, section 5.3). Run signoff_2, which
-  rebuilds both levels from an empty folder at commit `68af4b5`, was in the
-  top's post-route stage when this was written.
-- Flat timing (signoff_1, section 5): func setup -2.0 ps at SS from
-  partition 3 into `scan_out[14]` and the allocator's occupancy counters.
-  The partitions' clock pins see a 73 ps edge from branch buffers that
-  drive two pins each, where their views assume an ideal edge; commit
-  `68af4b5` puts a buffer beside each pin, in run signoff_2. Hold passes
-  flat in both modes.
+- The top's timing ECO to 941.2 ps: round 1 (flavour swaps) on signoff_2's
+  top takes setup from -31.9 to -8.0 ps at SS as the round judges it, worst
+  `u_datapath.sweep_busy` into the flowset pick registers (top_eco record,
+  section 9); rounds 2 (sizes at SS, with routing) and 3 (hold at FF alone)
+  have not run on this base; no ECO sign-off of the top, no top ECO views,
+  no release runs of the two top configurations and no release 1.0.
 - The post-route stage repairs hold in a session of both corners, which
   reads axi_clk and some scan inputs too pessimistic (`flow_eco_hold`).
-- The top's timing ECO to 941.2 ps: round 1 (flavour swaps) on signoff_1's
-  top with the post-route stage of `c4fa4b0` takes setup from -39.0 to
-  -20.2 ps at SS as the round judges it, worst `scan_in[13]` into partition
-  3, a path that sign-off's functional mode now sets false (commit
-  `ea84b0d`); round 2 (sizes at SS) was killed for memory in its detailed
-  route and round 3 (hold at FF alone) has not run; no ECO sign-off of the
-  top, no top ECO views, no release runs of the two top configurations and
-  no release 1.0.
+  In run signoff_2 its first pass added 59 hold buffers against a judged
+  miss of -6.4 ps at FF, read as -43.1 ps in its session of both corners;
+  how many of them the fast corner alone needed was not looked into.
 - Mutants #98 of the top (link fields loaded while `lnk_valid` is low) and
   #28 of the partition (`cfg_rdata` driven while `cfg_ack` is low) survive.
   Each changes an output only in cycles in which the Gyre-LTX Interface and
