@@ -446,7 +446,15 @@ base (signoff_2)    round     -31.9      -6,917.8    +7.0     n/a       0
 round1              round     -8.0       -18.8       +7.0     489       489
 ==================  ========  =========  ==========  =======  ========  ========
 
-Rounds 2 (sizes at SS, with routing) and 3 (hold at FF alone) have not run
-on this base: the detailed route of a round takes about 30 GB, which does
-not fit beside the base's sign-off, and the session ended before either
-could run alone. No ECO sign-off of the top.
+Round 2 (sizes at SS, with routing) started once the base's sign-off had
+ended, since its detailed route takes about 30 GB, which does not fit
+beside that sign-off (``make top-eco-round2 THREADS=7``)::
+
+    # round2 before at 941.2 ps (SS): setup WNS -8.0 ps TNS -18.8 ps, hold WNS 28.8 ps TNS 0.0 ps, 0 slew, 0 capacitance
+    [INFO RSZ-0051] Resized 157 instances: 55 up, 0 up match, 0 down, 102 VT
+    round2: 148 instances touched, 159 nets rerouted
+
+It was in its detailed route when this record was written, and the end of
+the session stops it, so it has no result; the stage runs again from its
+start. Round 3 (hold at FF alone) has not run on this base. No ECO sign-off
+of the top.

@@ -26,7 +26,8 @@ top sign-off step was run by hand with 12 jobs in place of the script's 4
 partition passes at 941.2 ps (`SIGNOFF PASS gyre_link_eco`), and the top's
 first ECO round on signoff_2's top takes setup from -31.9 ps to -8.0 ps at
 SS as the round judges it (489 flavour swaps, no net rerouted); rounds 2
-and 3, the top's ECO sign-off, its views and release 1.0 are open.
+and 3 have no result on it, and the top's ECO sign-off, its views and
+release 1.0 are open.
 
 ## Targets and results
 
@@ -143,8 +144,9 @@ Open, as listed in `signoff/pending` and in `runs/`:
 - The top's timing ECO to 941.2 ps: round 1 (flavour swaps) on signoff_2's
   top takes setup from -31.9 to -8.0 ps at SS as the round judges it, worst
   `u_datapath.sweep_busy` into the flowset pick registers (top_eco record,
-  section 9); rounds 2 (sizes at SS, with routing) and 3 (hold at FF alone)
-  have not run on this base; no ECO sign-off of the top, no top ECO views,
+  section 9); round 2 (sizes at SS, with routing: 148 instances) was cut
+  in its detailed route and has no result, and round 3 (hold at FF alone)
+  has not run on this base; no ECO sign-off of the top, no top ECO views,
   no release runs of the two top configurations and no release 1.0.
 - The post-route stage repairs hold in a session of both corners, which
   reads axi_clk and some scan inputs too pessimistic (`flow_eco_hold`).
