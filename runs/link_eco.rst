@@ -151,3 +151,47 @@ port hold at FF about 15 ps better than sign-off (+19.2 ps against +4.6 ps on
 ``rev_credit[5]``): the port budgets' reference register sits 15 ps later in
 the flow's session than in sign-off's, and a margin set in the flow would
 not say what sign-off reads. The top's own ECO has not started.
+
+6 Round 1 on the base of run signoff_2
+======================================
+
+Run signoff_2 (Run signoff_2, section 2) built the partition again from an
+empty folder and signed off its first bin; that routed database is the
+second bin's frozen base. ``make link-eco-handoff`` in that run ran the same
+round script (``eco/gyre_link/round1.tcl``) on it in 212 s. The base already
+met setup at 941.2 ps with the round's margin of 25 ps, so the resizer found
+nothing to do, and the round touched no instance and routed no net::
+
+    # round1 before at 941.2 ps (SS): setup WNS 29.9 ps TNS 0.0 ps, hold WNS 36.6 ps TNS 0.0 ps, 0 slew, 0 capacitance
+    # round1 before at 941.2 ps (FF): setup WNS 174.3 ps TNS 0.0 ps, hold WNS 10.3 ps TNS 0.0 ps, 0 slew, 0 capacitance
+    round1: 0 instances touched, 0 nets rerouted
+    round1: every wire kept, no routing
+
+Run link_route_4's database had missed the margin by 17 ps (section 3) with
+the same RTL; signoff_2's partition comes from the flow of later commits.
+Sign-off of the round's result, as run signoff_2's step
+``link_eco_signoff`` (``signoff run signoff/gyre_link_eco.toml``)::
+
+    SIGNOFF PASS gyre_link_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found no change to logic, pins, pin order, outline or
+clock tree, and ``eco_touched_pct`` is 0. The table gives the round's
+judging sessions for the base and sign-off's figures for the round, by
+mode (sign-off's report of run signoff_2, ``slack`` items). TNS is 0 in
+both, since no endpoint misses.
+
+==========  ========  ==========  ===========  ==========  ==========  ==========  ==========  ==========  ========
+Database    Judged    Setup SS    Setup SS     Setup SS    Hold FF     Hold FF     Touched in  Touched in  SLVT
+            by        func (ps)   shift (ps)   TNS (ps)    func (ps)   shift (ps)  the round   all         share
+==========  ========  ==========  ===========  ==========  ==========  ==========  ==========  ==========  ========
+base        round     +29.9       n/a          0           +10.3       n/a         n/a         0           3.2%
+round1      sign-off  +29.9       +5,170.4     0           +5.6        +5.6        0           0           3.2%
+==========  ========  ==========  ===========  ==========  ==========  ==========  ==========  ==========  ========
+
+The SLVT share is that of the round's cell report (441 of 13,749 cells,
+taps aside). The round's session reads hold at FF 4.7 ps better than
+sign-off (section 5 gives the cause). The worst setup path is the one of
+section 3.1, ``u_reverse_input.ack_seq[5]`` into
+``u_window.replay_pointer[9]``, and the worst hold path ``rev_credit[3]``
+into ``u_reverse_input.credit[3]``. The partition's second-bin views that
+the top's rounds read were written from this database.
