@@ -17,12 +17,15 @@ ECO_CORNERS = SS FF
 # fast corner is judged after them
 ECO_ROUND_CORNERS_round1 = SS
 
-# Sizes at the slow corner, then hold at the fast corner alone
+# Sizes at the slow corner, flavour swaps with a margin there, then hold
+# at the fast corner alone
 ECO_ROUND_CORNERS_round2 = SS
-ECO_ROUND_CORNERS_round3 = FF
+ECO_ROUND_CORNERS_round3 = SS
+ECO_ROUND_CORNERS_round4 = FF
 
 # The setup rounds time sign-off's functional constraints, with the test
 # controls held at 0; the hold round times the flow's, with them free, so
 # that shift paths get hold too
 ECO_ROUND_MODE_round1 = func
 ECO_ROUND_MODE_round2 = func
+ECO_ROUND_MODE_round3 = func
