@@ -23,9 +23,13 @@ ECO_ROUND_CORNERS_round2 = SS
 ECO_ROUND_CORNERS_round3 = SS
 ECO_ROUND_CORNERS_round4 = FF
 
+# SLVT on the top's part of the partitions' scan outputs, at the slow corner
+ECO_ROUND_CORNERS_round5 = SS
+
 # The setup rounds time sign-off's functional constraints, with the test
 # controls held at 0; the hold round times the flow's, with them free, so
 # that shift paths get hold too
 ECO_ROUND_MODE_round1 = func
 ECO_ROUND_MODE_round2 = func
 ECO_ROUND_MODE_round3 = func
+ECO_ROUND_MODE_round5 = func

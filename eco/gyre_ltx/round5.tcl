@@ -1,0 +1,49 @@
+# ============================================================================
+# round5.tcl  SLVT on the top's part of the partitions' scan outputs
+# ============================================================================
+
+# After round 4, sign-off passes at the top alone, but flat timing of both
+# levels' routed netlists reads the functional path from u_link3's last
+# scan flop of chain 14 to the port scan_out[14] at -4.6 ps, where the top
+# alone, which reads the partition through its timing view, gives +8.2 ps
+# (run signoff_2, second bin).  The partition's part of the path is frozen
+# at the top, and the top's part is five buffers across the die to the
+# west edge, most of them LVT.  The view reads these paths 13 ps early, so
+# every top cell on a path from a partition's scan output to a port whose
+# slack at the top alone is under 40 ps takes the SLVT flavour of its
+# outline.  A swap keeps outline, pins and wires, so no net is routed.
+set slack_limit_ps 40
+set swaps 0
+set ends [find_timing_paths -path_delay max -through [get_pins u_link*/scan_out*] \
+  -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_limit_ps]
+foreach path_end $ends {
+  puts [format "%s: %.1f ps to %s" $round [sta::time_sta_ui [$path_end slack]] \
+    [get_full_name [[$path_end path] pin]]]
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $clock_cells $name] || [[$inst getMaster] isBlock] ||
+        ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      continue
+    }
+    set faster ${stem}SL
+    set dont_use 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $faster]} {
+        set dont_use 1
+      }
+    }
+    if {$dont_use || [[ord::get_db] findMaster $faster] eq "NULL" ||
+        ![keeps_footprint $master $faster]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    incr swaps
+  }
+}
+puts "$round: [llength $ends] paths under $slack_limit_ps ps, $swaps cells to SLVT"
