@@ -20,11 +20,18 @@ foreach path_end $ends {
   puts [format "%s: %.1f ps to %s" $round [sta::time_sta_ui [$path_end slack]] \
     [get_full_name [[$path_end path] pin]]]
   foreach pin [[$path_end path] pins] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} {
+    # Ports have no instance; an instance's name is its pin's up to the
+    # last slash, with the timer's escapes or without them
+    if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> name]} {
       continue
     }
-    set inst [sta::sta_to_db_inst $cell]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "$round: no instance $name in the database"
+    }
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[dict exists $clock_cells $name] || [[$inst getMaster] isBlock] ||
