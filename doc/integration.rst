@@ -211,6 +211,31 @@ The partition's second-bin database signs off at 941.2 ps with setup
 instance touched (runs signoff_1 and signoff_2 of the Gyre-LTX Run
 Register). Its hold margin at the ports is that of the first bin, so the
 hold of the ``xb_`` and ``rev_`` inputs across the levels is judged by flat
-timing in both bins. The top's second bin is not signed off: its first ECO
-round has run on an earlier routed top (run top_eco), and the Run Register
-gives where its rounds stand.
+timing in both bins.
+
+The top's second-bin database signs off at 941.2 ps with setup +3.7 ps at
+the slow corner and hold +7.6 ps at the fast corner, in both modes, after
+four ECO rounds that touched 813 of its instances (1.32%): two rounds of
+flavour swaps, one of sizes and a hold round that found nothing to repair
+(record top_eco, sections 10 and 11, of the Gyre-LTX Run Register). Its
+worst path is the allocator's pick loop, from ``sweep_busy`` into the
+order registers, inside the top. Both bins of both levels therefore come
+from the same routed databases, and the second bin's views differ from the
+first's only by the rounds' cells and wires.
+
+==============================  =================  =================
+Figure (sign-off, run           First bin,         Second bin,
+signoff_2)                      980.4 ps           941.2 ps
+==============================  =================  =================
+Partition setup at SS           +66.2 ps           +29.9 ps
+Partition hold at FF            +5.6 ps            +5.6 ps
+Top setup at SS                 +7.3 ps            +3.7 ps
+Top hold at FF                  +7.0 ps            +7.6 ps
+Top port skew at SS             35.3 ps            35.8 ps
+Top static drop, worst rail     0.82%              0.84%
+Instances touched by ECO        n/a                0 (partition),
+                                                   813 (top)
+==============================  =================  =================
+
+Every figure above that passes through an SRAM rests on its typical-only
+view with 10% derate, and is an estimate.

@@ -262,3 +262,21 @@ section 6) where signoff_1's branch buffers gave 73 ps. How much of the
 change in the flat figure that buffer accounts for, and how much the new
 placement and routing of this run, was not separated. The flat_timing row
 of the pending list is removed.
+
+8 Runs with the release bars
+============================
+
+``signoff run signoff/NAME.toml --release`` on this run's databases, each
+with ``--out build/signoff_release/NAME`` so that the sign-off reports that
+the top's levels check and flat timing read stay as they are::
+
+    SIGNOFF PASS gyre_link: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS gyre_link_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+(``-j 4`` and ``-j 3``, 16 and 38 minutes.) Their record checks compared
+the figures with ``runs/signoff.csv`` (18 and 19 items passed), and the
+partition's fault passed. The pending list's mutant rows are the
+project's own keys, not open items of a check, and did not stop either
+run. The top's first-bin run (``signoff/gyre_ltx.toml``, ``-j 6``)
+was running when this section was written. The top's second bin is in the
+top_eco record, sections 11 and 12.

@@ -454,7 +454,242 @@ beside that sign-off (``make top-eco-round2 THREADS=7``)::
     [INFO RSZ-0051] Resized 157 instances: 55 up, 0 up match, 0 down, 102 VT
     round2: 148 instances touched, 159 nets rerouted
 
-It was in its detailed route when this record was written, and the end of
-the session stops it, so it has no result; the stage runs again from its
-start. Round 3 (hold at FF alone) has not run on this base. No ECO sign-off
-of the top.
+It was in its detailed route when the session ended, so it had no result
+then; section 10 gives the round as it ran again from its start.
+
+10 Rounds 2 to 4 on the base of run signoff_2
+=============================================
+
+``make top-eco-rounds THREADS=8`` in the run's folder at commit
+``aa20d68`` (round 1 up to date) ran round 2 again from its start, with
+nothing beside it but the partition's release run, in 4,320 s. The
+resizer's estimate met the period, but not its margin of 5 ps::
+
+    # round2 before at 941.2 ps (SS): setup WNS -8.0 ps TNS -18.8 ps, hold WNS 28.8 ps TNS 0.0 ps, 0 slew, 0 capacitance
+         0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -7.989 |   -15426.6 |      -18.8 |    110 | u_datapath.u_pick.order_q\[38\]$_DFFE_PP_/D
+      final |       0 |     157 |        0 |      0 |     0 |    +0.0% |    4.499 |   -15418.4 |        0.0 |      1 | u_datapath.u_crossbar.xb_data\[810\]$_DFF_P_/D
+    [INFO RSZ-0051] Resized 157 instances: 55 up, 0 up match, 0 down, 102 VT
+    round2: 148 instances touched, 159 nets rerouted
+    round2: routed in attempt 1, log build/gyre_ltx_eco/round2/logs/route_1.log
+    # round2 after at 941.2 ps (SS): setup WNS -3.2 ps TNS -5.9 ps, hold WNS 29.5 ps TNS 0.0 ps, 0 slew, 0 capacitance
+    # round2 after at 941.2 ps (FF): setup WNS 168.8 ps TNS 0.0 ps, hold WNS 7.6 ps TNS 0.0 ps, 0 slew, 0 capacitance
+
+Of the 148 instances, 54 were resized and 94 swapped to a faster flavour
+(``touched.txt``). The detailed route took 55 minutes, most of them
+before its first pass over the 159 nets; it left 17 violations after its
+third pass, 5 after the fourth and fifth and none after the sixth, at a
+peak of 26.6 GB. Once extracted, the rerouted wires cost 7.7 ps against
+the estimate. Three endpoints then missed at SS: ``window_low[11]`` of the
+datapath from ``u_regs.idle_gap[3]`` (-3.2 ps), whose path ran through
+14 LVT and RVT gates that round 1 had left because the path met the period
+then, and ``order_q[38]`` and ``[41]`` from ``sweep_busy`` (-1.7 and
+-1.0 ps)::
+
+    u_regs.idle_gap[3]$_SDFFCE_PN0N_/QN (SDFHx1_ASAP7_75t_L)   563.4
+    place12452/Y (BUFx10_ASAP7_75t_L)                            796.0   32.0 fF
+    _46470_/Y (NAND2x2_ASAP7_75t_L)                              900.4   104.4 ps with the BUFx10's wire
+    ...
+    u_datapath.window_low[11]$_DFF_P_/D                         1356.9   required 1353.7, slack -3.2
+
+Round 3 (``eco/gyre_ltx/round3.tcl``, commit ``e93672b``) is a second
+round of flavour swaps, at SS under sign-off's functional constraints,
+with a margin of 10 ps: a swap keeps the cell's outline and wires, so the
+estimate is what the extraction gives, and the margin is for the paths
+that cross into the partitions, which flat timing of run signoff_2 read
+4.7 ps worse than the top alone. The round holds beforehand every cell
+whose faster flavour has another outline (none here), in place of round
+1's undoing after the repair. 670 s::
+
+    round3: 0 cells held whose flavours differ in outline
+    [INFO RSZ-0094] Found 95 endpoints with setup violations.
+         0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -3.196 |   -15425.4 |       -5.9 |     95 | u_datapath.window_low\[11\]$_DFF_P_/D
+      final |       0 |     178 |        0 |      0 |     0 |    +0.0% |    3.728 |   -15420.5 |        0.0 |      7 | u_datapath.u_pick.order_q\[38\]$_DFFE_PP_/D
+    round3: 178 instances touched, 0 nets rerouted
+    round3: every wire kept, no routing
+    # round3 after at 941.2 ps (SS): setup WNS 3.7 ps TNS 0.0 ps, hold WNS 29.5 ps TNS 0.0 ps, 0 slew, 0 capacitance
+    # round3 after at 941.2 ps (FF): setup WNS 168.8 ps TNS 0.0 ps, hold WNS 7.6 ps TNS 0.0 ps, 0 slew, 0 capacitance
+
+Seven endpoints stay within the margin, all of them ``u_pick.order_q``
+bits reached from ``sweep_busy`` (+3.7 to +9.9 ps), on paths whose gates
+are all SLVT now, so only sizes or buffers, with another detailed route,
+would take them further. The worst::
+
+    u_datapath.sweep_busy$_SDFF_PN1_/QN (SDFHx1_ASAP7_75t_L)     564.9
+    _44070_/Y (AND2x6_ASAP7_75t_SL)                   21 loads    723.5
+    place12459/Y (BUFx6f_ASAP7_75t_SL)                26 loads    762.8
+    _44644_/Y (INVx8_ASAP7_75t_SL)                    17 loads    824.4
+    ...
+    u_datapath.u_pick.order_q[38]$_DFFE_PP_/D                   1327.6   required 1331.4, slack +3.7
+
+Round 4 (the former round 3: hold at FF alone under the flow's
+constraints, with the test controls free) found hold met and touched
+nothing (524 s)::
+
+    round4: hold WNS 7.6 ps at FF before the round
+    round4: 0 instances touched, 0 nets rerouted
+    # round4 after at 941.2 ps (SS): setup WNS -94.5 ps TNS -97.8 ps, hold WNS 29.5 ps TNS 0.0 ps, 0 slew, 0 capacitance
+
+Its setup figure at SS is that of the flow's constraints, which time the
+scan inputs into ``u_link3`` at the functional period; sign-off's
+functional mode sets those paths false and its shift mode times them at
+10 ns.
+
+==================  ========  =========  ==========  =======  ========  ========  ======
+Database            Judged    Setup SS   TNS SS      Hold FF  Touched   Touched   SLVT
+                    by        func (ps)  func (ps)   func     in the    in all    share
+                                                     (ps)     round
+==================  ========  =========  ==========  =======  ========  ========  ======
+base (signoff_2)    round     -31.9      -6,917.8    +7.0     n/a       0         9.2%
+round1              round     -8.0       -18.8       +7.0     489       489       10.0%
+round2              round     -3.2       -5.9        +7.6     148       637       10.1%
+round3              round     +3.7       0           +7.6     178       815       10.4%
+round4              round     n/a        n/a         +7.6     0         815       10.4%
+==================  ========  =========  ==========  =======  ========  ========  ======
+
+Touched in all adds the rounds' counts; the frozen check of sign-off
+counts each instance once against the base. The SLVT shares are those of
+each round's cell report (round4: 6,407 of 61,468 cells). Round 4's setup
+is not given, since its session times the flow's constraints.
+
+11 Sign-off of the second bin on signoff_2's base
+=================================================
+
+``make top-eco-handoff THREADS=8`` copied round 4's database to
+``build/gyre_ltx_eco`` and wrote its views, each corner in a session of its
+own (611 s). ``signoff run signoff/gyre_ltx_eco.toml -j 10 --record`` on
+it, in the run's folder at commit ``e93672b`` (5,600 s)::
+
+    PASS  frozen       5 of 5 items passed, 689 s
+    PASS  equiv        6 of 6 items passed, 377 s
+    PASS  slack        42 of 42 items passed, 1834 s
+    PASS  clocks       16 of 16 items passed, 4679 s
+    PASS  drc          3 of 3 items passed, 4350 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 65 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=312.74 period_ns=0.9412 setup_slack_ns=0.003728 hold_slack_ns=0.007572 timed_endpoints=41468 exceptions=13 excepted_endpoints=32 max_delays_ns=12.824 eco_touched_pct=1.3226
+    SIGNOFF PASS gyre_ltx_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+The frozen check found no change to the base's logic, pins, pin order,
+outline or clock tree, and the touched share is 1.32% of the frozen
+database's instances (813, where the rounds' counts add up to 815, so two
+instances were touched in two rounds), against the goal of 3%. Equivalence with the frozen
+synthesized netlist passed. The levels check read the partition's
+second-bin run (``build/signoff/gyre_link_eco``, SIGNOFF PASS in run
+signoff_2). By mode, from the report's ``slack`` items:
+
+=====  ===========================  ===========  =========================================
+Mode   Setup at SS (ps)             Hold at FF   Worst setup path
+                                    (ps)
+=====  ===========================  ===========  =========================================
+func   +3.7, TNS 0                  +7.6         ``u_datapath.sweep_busy`` to
+                                                 ``u_pick.order_q[38]``, as round 3
+shift  +4,593.8, TNS 0              +7.6         ``scan_lockup_0_0/Q`` to port 0's
+                                                 ``pin_hdr_q[9]`` scan input
+=====  ===========================  ===========  =========================================
+
+Other figures of the run: port skew 35.8 ps at SS against 47.1 ps (5% of
+941.2 ps), clock slew 47.1 ps at TT against 60 ps, no slew or capacitance
+pin over its limit (worst slew 314.6 ps at ``input1103/A`` against
+320 ps), static drop 0.84% on VDD and 0.81% on VSS against 2%, DRC clean on
+194 of 968 windows (377,076 markers in 17 rules that stock blocks break
+too, not judged), LVS by tracing metal and vias to the pins (the kit has no
+LVS deck), bench throughput 1,088.2 Gb/s at 941.2 ps, and the three faults
+(``ir_drop_over``, ``credit_extra_stages``, ``xsim_scheduler_reset``)
+each failing their command as they should. The picture is that of the
+second-bin database (``make -f flow/level.mk DESIGN=gyre_ltx
+BUILD_DIR=build/gyre_ltx_eco image IMAGE_RESOLUTION=0.4``); the rounds moved no cell and resized 54 in place,
+so at this scale it matches the base's.
+
+.. image:: pictures/signoff_2_eco_top.png
+
+The table of section 10 with sign-off's row added:
+
+==================  ========  =========  ==========  =========  =======  =======  ========  ========  ======
+Database            Judged    Setup SS   TNS SS      Setup SS   Hold FF  Hold FF  Touched   Touched   SLVT
+                    by        func (ps)  func (ps)   shift      func     shift    in the    in all    share
+                                                     (ps)       (ps)     (ps)     round
+==================  ========  =========  ==========  =========  =======  =======  ========  ========  ======
+base (signoff_2)    round     -31.9      -6,917.8    n/a        +7.0     n/a      n/a       0         9.2%
+round1              round     -8.0       -18.8       n/a        +7.0     n/a      489       489       10.0%
+round2              round     -3.2       -5.9        n/a        +7.6     n/a      148       637       10.1%
+round3              round     +3.7       0           n/a        +7.6     n/a      178       815       10.4%
+round4              round     n/a        n/a         n/a        +7.6     n/a      0         815       10.4%
+round4 (result)     sign-off  +3.7       0           +4,593.8   +7.6     +7.6     0         813       10.4%
+==================  ========  =========  ==========  =========  =======  =======  ========  ========  ======
+
+The last row's touched count is the frozen check's, each instance once.
+
+12 Own scripts on round 4's result, and round 5
+===============================================
+
+The project's own scripts ran on the second-bin databases of both levels
+after that sign-off (``make scan-sim CHECK_SUFFIX=_eco``, ``make targets
+CHECK_SUFFIX=_eco`` and ``scripts/flat_timing.sh`` with the second bin's
+constraints and both levels' sign-off results). The scan flush and the
+targets passed::
+
+    PASS scan: 4 of 4 chains flushed over 975 cycles
+    PASS scan gyre_link: netlist of build/gyre_link_eco/7_final.odb
+    PASS scan: 20 of 20 chains flushed over 2666 cycles
+    PASS scan gyre_ltx: netlist of build/gyre_ltx_eco/7_final.odb
+    PASS slvt_gyre_ltx          10.4% SLVT, 6407 of 61454 cells (at most 25%)
+    PASS clocks_hierarchy_SS    mean insertion (ps) top_flops 483, ... group means within 47.1 ps of the top's flops
+    PASS ir_drop_total          0.48% + 0.84% = 1.32% of the supply, partition and top (at most 3.0%)
+    TARGETS PASS (7_final databases)
+
+Flat timing failed in functional mode at SS::
+
+    mode   corner check    flat_ps  gyre_ltx_ps  gyre_link_ps
+    func   SS     setup       -4.6          3.7          29.9
+    func   FF     hold         7.6          7.6           5.6
+    shift  FF     hold         7.6          7.6           5.6
+    FLAT FAIL
+
+The failing path runs from ``u_link3``'s register
+``u_xb_input.flit_data[248]``, the last flop of the partition's scan chain
+on ``scan_out[2]``, to the block's port ``scan_out[14]``, in functional
+mode, where the specification's budget of 45.156% of the period applies
+to the scan ports too. Sign-off of the top alone reads it at +8.2 ps
+(``output setup`` slack in its SS table), through the partition's timing
+view; flat timing reads the partition's own netlist and extraction, and
+the view's clock-to-output there is about 13 ps early. The top's part of
+the path is five buffers from partition 3 to the west edge, four of them
+LVT::
+
+    u_link3/u_xb_input.flit_data[248]$_DFF_P_/QN   570.9
+    u_link3/output1482/Y (BUFx2_ASAP7_75t_L)      627.0   (inside the partition)
+    place14110/Y (BUFx6f_ASAP7_75t_L)              665.9
+    place14109/Y (BUFx3_ASAP7_75t_SL)              752.1
+    place14108/Y (BUFx3_ASAP7_75t_L)               829.1
+    output2845/Y (BUFx2_ASAP7_75t_L)               927.6
+    output16306/Y (BUFx2_ASAP7_75t_L)              965.8   required 961.2, slack -4.6
+
+The next flat endpoint is ``scan_out[15]`` from the same partition
+(+5.2 ps). The script's worst paths through each partition's ``cr_``
+outputs into the allocator read +7.1 ps (``u_link2``), +8.1, +12.1 and
++20.1 ps, and those through the ``xb_`` inputs +96.8 ps or more.
+
+Round 5 (``eco/gyre_ltx/round5.tcl``, commits ``d5d6208`` and
+``1ea2dfc``) gives the SLVT flavour of the same outline to every top cell,
+clock cells aside, on a path from a partition's scan output to a port
+whose slack at the top alone is under 40 ps, which allows for the view's
+13 ps. Its first run stopped on the timer's cell query
+(``TypeError in method 'sta_to_db_inst'``); the script now finds each
+instance by name in the database and stops if one is missing. Second run::
+
+    round5: 12.9 ps to scan_out[14]
+    round5: 22.4 ps to scan_out[15]
+    round5: 2 paths under 40 ps, 7 cells to SLVT
+    round5: 7 instances touched, 0 nets rerouted
+    round5: every wire kept, no routing
+    # round5 after at 941.2 ps (SS): setup WNS 3.7 ps TNS 0.0 ps, hold WNS 29.5 ps TNS 0.0 ps, 0 slew, 0 capacitance
+
+The seven are ``output2845``, ``output2846``, ``output16306``,
+``output16307``, ``place14107``, ``place14108`` and ``place14110``. A
+probe session of the top alone on round 5's database
+(``find_timing_paths`` through the partitions' scan outputs, by hand, not
+kept) read ``scan_out[14]`` at +41.9 ps and ``scan_out[15]`` at +39.8 ps,
+against +11.1 and +20.6 ps on round 4's, so the flat path should gain
+about 30 ps; flat timing on the round's sign-off decides it. The round's
+session reads the first path 4.7 ps better than sign-off does.

@@ -22,12 +22,17 @@ RTL freeze is declared at commit `cbbf34f`. The run's stages ran at commits
 `5866f46` (the top's post-route stage, final database and views, and the
 top's sign-off); the run went on in the same folder across sessions, and its
 top sign-off step was run by hand with 12 jobs in place of the script's 4
-(the record says so). The **second bin is not signed off** at the top: the
-partition passes at 941.2 ps (`SIGNOFF PASS gyre_link_eco`), and the top's
-first ECO round on signoff_2's top takes setup from -31.9 ps to -8.0 ps at
-SS as the round judges it (489 flavour swaps, no net rerouted); rounds 2
-and 3 have no result on it, and the top's ECO sign-off, its views and
-release 1.0 are open.
+(the record says so). In the **second bin** (941.2 ps, by timing ECO on
+those routed databases), the partition needs no change and signs off
+(`SIGNOFF PASS gyre_link_eco`), and the top, after four ECO rounds that
+touched 813 instances (1.32%), signs off too (`SIGNOFF PASS gyre_ltx_eco`,
+setup +3.7 ps, hold +7.6 ps; top_eco record, section 11). Flat timing of
+that result missed by 4.6 ps on `scan_out[14]`, a path that leaves
+partition 3 through the top, so a fifth round gave SLVT to the seven top
+cells of the two such paths (section 12); the sign-off of that round's
+result, with the release bars, was running when this was written.
+Release 1.0 is not made: the one clean `make signoff` that it needs has
+not run to its end (see Status).
 
 ## Targets and results
 
@@ -44,9 +49,12 @@ every figure that rests on an SRAM is an estimate.
 | Hold at 980.4 ps, top | WNS >= 0 | +7.0 ps (FF, both modes) | signoff_2, sign-off |
 | Flat timing of the block | as each level | func: setup +2.6 ps at SS (partition 3 into the occupancy counters), hold +7.0 ps at FF; shift: setup +4,594.6 ps at SS, hold +7.0 ps at FF; paths to SI false in functional mode where SE is held at 0 | `scripts/flat_timing.sh` on signoff_2 |
 | Setup at 941.2 ps (1.0625 GHz, by ECO), partition | WNS >= 0 after ECO | +29.9 ps (func, SS), hold +5.6 ps (FF); no instance touched | signoff_1 and signoff_2, sign-off of gyre_link_eco |
-| Setup at 941.2 ps (1.0625 GHz, by ECO), top | WNS >= 0 after ECO | -8.0 ps (func, SS) judged by round 1 on signoff_2's top (489 flavour swaps, no net rerouted), from -31.9 ps; rounds 2 and 3 not run on it; not signed off | top_eco section 9 |
+| Setup at 941.2 ps (1.0625 GHz, by ECO), top | WNS >= 0 after ECO | +3.7 ps (func, SS), `sweep_busy` into the pick loop's order registers, after rounds 1 to 4 (flavour swaps, sizes, flavour swaps, hold) | signoff_2 second bin, sign-off of gyre_ltx_eco (top_eco section 11) |
+| Hold at 941.2 ps, top | WNS >= 0 at FF, both modes | +7.6 ps (FF, both modes) | signoff_2 second bin, sign-off |
+| Instances touched by ECO | at most 3% of each level | partition 0, top 813 (1.32%) | sign-off of gyre_link_eco and gyre_ltx_eco (frozen check) |
+| Flat timing, second bin | as each level | func setup -4.6 ps at SS on `scan_out[14]` from partition 3 (FLAT FAIL) after round 4; round 5 for it not yet judged flat | `scripts/flat_timing.sh` on signoff_2's ECO, top_eco section 12 |
 | Throughput, four links | 1,088 Gb/s | 1,088.2 Gb/s in both measuring windows | bench run workload |
-| SLVT share | at most 25% of cells | gyre_link 3.3%, gyre_ltx 9.2% | `make targets` on signoff_2 |
+| SLVT share | at most 25% of cells | gyre_link 3.3%, gyre_ltx 9.2%; second bin gyre_link 3.3%, gyre_ltx 10.4% (after round 4) | `make targets` on signoff_2, and with `CHECK_SUFFIX=_eco` |
 | Partition starting utilization | 54% | 53.4% at floorplan, 57.5% routed | link_trial_placement, link_route_4 |
 | Static IR drop, shared 1% partition and 2% top | 3% per rail in all | partition 0.47%, top 0.82%; 1.29% summed | signoff_2 sign-off, `make targets` |
 | Channels between partitions | at most 12 um | 7.99 to 8.04 um | top_trial_placement |
@@ -126,8 +134,13 @@ signed off at both levels by run signoff_2 (`SIGNOFF PASS gyre_link` and
 modes at SS, TT and FF and the project's own scripts passing (scan flush,
 four-state simulation, targets, flat timing), each shown to fail on a bad
 input kept in `tests/cases/` or named in its run record; the partition's
-second bin (`SIGNOFF PASS gyre_link_eco` in runs signoff_1 and signoff_2,
-and with `--release`).
+second bin (`SIGNOFF PASS gyre_link_eco` in runs signoff_1 and signoff_2);
+`signoff run ... --release` on signoff_2's partition gives
+`SIGNOFF PASS gyre_link: 30 passed` and `SIGNOFF PASS gyre_link_eco:
+30 passed` (Run signoff_2, section 8); the top's second bin after four
+ECO rounds (`SIGNOFF PASS gyre_ltx_eco`, 813 instances touched, views
+written by `make top-eco-handoff`), with the scan flush and targets
+passing on both levels' second-bin databases.
 
 How run signoff_2 was made, so that it can be judged: `make signoff` began
 on an empty build folder at commit `5614128` and was moved forward to
@@ -141,13 +154,18 @@ folder at the current commit has not run.
 
 Open, as listed in `signoff/pending` and in `runs/`:
 
-- The top's timing ECO to 941.2 ps: round 1 (flavour swaps) on signoff_2's
-  top takes setup from -31.9 to -8.0 ps at SS as the round judges it, worst
-  `u_datapath.sweep_busy` into the flowset pick registers (top_eco record,
-  section 9); round 2 (sizes at SS, with routing: 148 instances) was cut
-  in its detailed route and has no result, and round 3 (hold at FF alone)
-  has not run on this base; no ECO sign-off of the top, no top ECO views,
-  no release runs of the two top configurations and no release 1.0.
+- Flat timing of the second bin: after round 4 it fails by 4.6 ps on
+  `scan_out[14]`, from partition 3's last scan flop through the top, which
+  the partition's timing view reads 13 ps early (top_eco record,
+  section 12). Round 5 gave SLVT to the seven top cells of the two paths
+  to `scan_out[14]` and `[15]`; its sign-off with the release bars and
+  flat timing on it had not ended when this was written.
+- Release 1.0: a fresh `make signoff RECORD=--record` from a clean checkout
+  and an empty build folder began at commit `aa20d68` (runs/signoff_3.rst);
+  it built the partition and signed off both its bins, and its top had
+  reached detailed routing when it was held, so that the top's second-bin
+  runs of signoff_2 had the memory. `signoff run signoff/gyre_ltx.toml
+  --release` on signoff_2's top is in section 8 of record signoff_2.
 - The post-route stage repairs hold in a session of both corners, which
   reads axi_clk and some scan inputs too pessimistic (`flow_eco_hold`).
   In run signoff_2 its first pass added 59 hold buffers against a judged
