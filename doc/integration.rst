@@ -215,11 +215,15 @@ timing in both bins.
 
 The top's second-bin database signs off at 941.2 ps with setup +3.7 ps at
 the slow corner and hold +7.6 ps at the fast corner, in both modes, after
-four ECO rounds that touched 813 of its instances (1.32%): two rounds of
-flavour swaps, one of sizes and a hold round that found nothing to repair
-(record top_eco, sections 10 and 11, of the Gyre-LTX Run Register). Its
-worst path is the allocator's pick loop, from ``sweep_busy`` into the
-order registers, inside the top. Both bins of both levels therefore come
+five ECO rounds that touched 820 of its instances (1.33%): two rounds of
+flavour swaps, one of sizes, a hold round that found nothing to repair,
+and SLVT on the top's part of the two paths from partition 3's scan chains
+to ``scan_out[14]`` and ``[15]``, which flat timing read 13 ps worse than
+the partition's timing view (record top_eco, sections 10 to 13, of the
+Gyre-LTX Run Register). Its worst path is the allocator's pick loop, from
+``sweep_busy`` into the order registers, inside the top, and flat timing
+of both levels reads the same +3.7 ps. The worst path across the levels,
+from a partition's ``cr_`` outputs into the allocator, has +7.1 ps. Both bins of both levels therefore come
 from the same routed databases, and the second bin's views differ from the
 first's only by the rounds' cells and wires.
 
@@ -234,7 +238,7 @@ Top hold at FF                  +7.0 ps            +7.6 ps
 Top port skew at SS             35.3 ps            35.8 ps
 Top static drop, worst rail     0.82%              0.84%
 Instances touched by ECO        n/a                0 (partition),
-                                                   813 (top)
+                                                   820 (top)
 ==============================  =================  =================
 
 Every figure above that passes through an SRAM rests on its typical-only

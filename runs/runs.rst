@@ -57,6 +57,7 @@ s2 ECO r1 (941.2)             gyre_ltx    judged     -8.0        -18.8       +7.
 s2 ECO r2 (941.2)             gyre_ltx    judged     -3.2        -5.9        +7.6    0         0       96,097 die
 s2 ECO r3 (941.2)             gyre_ltx    judged     +3.7        0           +7.6    0         0       96,097 die
 signoff_2 ECO (941.2 ps)      gyre_ltx    sign-off   +3.7        0           +7.6    0         0       96,097 die
+signoff_2 ECO r5 (941.2 ps)   gyre_ltx    sign-off   +3.7        0           +7.6    0         0       96,097 die
 signoff_3                     gyre_link   sign-off   +66.2       0           +5.6    0         0       11,268 die
 signoff_3 (941.2 ps)          gyre_link   sign-off   +29.9       0           +5.6    0         0       11,268 die
 signoff_3                     gyre_ltx    groute     -82.1       -122.9      -62.0   0         n/r     96,097 die
@@ -103,7 +104,10 @@ top's first ECO round on signoff_2's top at 941.2 ps, under sign-off's
 functional constraints (record top_eco, section 9), and s2 ECO r2 and r3
 those of its second and third rounds (section 10); round 4 (hold at FF)
 touched nothing. The row signoff_2 ECO is the sign-off of the top's second
-bin after round 4 (SIGNOFF PASS gyre_ltx_eco; record top_eco, section 11).
+bin after round 4 (SIGNOFF PASS gyre_ltx_eco; record top_eco, section 11),
+and signoff_2 ECO r5 the sign-off with the release bars after round 5,
+which gave SLVT to seven cells on the paths to ``scan_out[14]`` and
+``[15]`` that flat timing had read at -4.6 ps (section 13).
 The signoff_3 rows come from a third ``make signoff`` on a clean clone and
 an empty build folder (runs/signoff_3.rst), which repeats signoff_2's
 figures stage by stage; its top was held at the start of detailed routing.

@@ -277,6 +277,14 @@ the top's levels check and flat timing read stay as they are::
 the figures with ``runs/signoff.csv`` (18 and 19 items passed), and the
 partition's fault passed. The pending list's mutant rows are the
 project's own keys, not open items of a check, and did not stop either
-run. The top's first-bin run (``signoff/gyre_ltx.toml``, ``-j 6``)
-was running when this section was written. The top's second bin is in the
-top_eco record, sections 11 and 12.
+run. The top's first bin (``signoff/gyre_ltx.toml``, ``-j 6``, 2 hours
+beside the top's second-bin sign-off)::
+
+    PASS  drc          3 of 3 items passed, 7202 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 48 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gyre_ltx: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The top's second bin is in the top_eco record, sections 11 to 13.

@@ -45,8 +45,10 @@ and the tree and global-route stages report the same figures::
 
 The detailed route started at 05:50 and was held at once (SIGSTOP), and
 kept held, while the second bin's runs on signoff_2's top took the memory:
-a top's detailed route takes about 27 GB and a top's sign-off with its
-DRC jobs 10 to 15 GB of the machine's 47 GB, and two sign-offs ran side by side. The top's detailed route,
-post-route stage, final database, views and sign-off, the top's ECO rounds
-and second-bin sign-off, the own scripts and flat timing of this run had
-not run when this record was written.
+a top's detailed route takes about 27 GB and a top's sign-off with its DRC
+jobs 10 to 15 GB of the machine's 47 GB, and two sign-offs ran side by
+side. The hold was lifted at 09:16, once those runs had ended, and the
+detailed route went on. The top's detailed route, post-route stage, final
+database, views and sign-off, the top's ECO rounds and second-bin sign-off,
+the own scripts and flat timing of this run had not ended when this record
+was written.

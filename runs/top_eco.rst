@@ -693,3 +693,71 @@ kept) read ``scan_out[14]`` at +41.9 ps and ``scan_out[15]`` at +39.8 ps,
 against +11.1 and +20.6 ps on round 4's, so the flat path should gain
 about 30 ps; flat timing on the round's sign-off decides it. The round's
 session reads the first path 4.7 ps better than sign-off does.
+
+13 Sign-off of round 5's result, with the release bars
+======================================================
+
+``make top-eco-handoff THREADS=8`` at commit ``1ea2dfc`` ran round 5
+(728 s) and wrote the views again from its result (844 s, beside two
+sign-off runs). ``signoff run signoff/gyre_ltx_eco.toml --release -j 10``
+on it (111 minutes, beside the first bin's release run of the top). The
+tool refuses ``--record`` together with ``--release`` (``CI and releases
+compare figures with the record; write it in a run of your own``), so
+``runs/signoff.csv`` keeps the rows that section 11's run wrote, and this
+run's record check compared its figures with them::
+
+    PASS  frozen       5 of 5 items passed, 1168 s
+    PASS  slack        42 of 42 items passed, 2456 s
+    PASS  drc          3 of 3 items passed, 5372 s
+    PASS  clocks       16 of 16 items passed, 5694 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 46 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... power_mw=312.74 period_ns=0.9412 setup_slack_ns=0.003728 hold_slack_ns=0.007572 timed_endpoints=41468 exceptions=13 excepted_endpoints=32 max_delays_ns=12.824 eco_touched_pct=1.334
+    SIGNOFF PASS gyre_ltx_eco: 32 passed; not applicable: antenna, rebuilt
+
+Every figure but the touched share equals section 11's (``eco_touched_pct
+| 1.334, recorded as 1.3226``): 820 instances, 1.33% of the frozen
+database's. Setup +3.7 ps at SS and hold +7.6 ps at FF in both modes, port
+skew 35.8 ps, clock slew 47.1 ps, static drop 0.84%, DRC clean on 194 of
+968 windows, as in section 11.
+
+The own scripts on this result, at both levels' second-bin databases and
+sign-off reports (``scripts/flat_timing.sh`` with the second bin's
+constraints, ``make targets CHECK_SUFFIX=_eco`` and the top's scan flush;
+the partition's flush of section 12 reads a database that no round of the
+top changes)::
+
+    mode   corner check    flat_ps  gyre_ltx_ps  gyre_link_ps
+    func   SS     setup        3.7          3.7          29.9
+    func   SS     hold        18.4         25.0          28.2
+    func   FF     hold         7.6          7.6           5.6
+    shift  SS     setup     4593.8       4593.8        5170.4
+    shift  FF     hold         7.6          7.6           5.6
+    FLAT PASS
+    PASS slvt_gyre_ltx          10.4% SLVT, 6414 of 61454 cells (at most 25%)
+    PASS ir_drop_total          0.48% + 0.84% = 1.32% of the supply, partition and top (at most 3.0%)
+    TARGETS PASS (7_final databases)
+    PASS scan: 20 of 20 chains flushed over 2666 cycles
+    PASS scan gyre_ltx: netlist of build/gyre_ltx_eco/7_final.odb
+
+The flat figure at SS is now the top's own worst path, ``sweep_busy`` into
+``u_pick.order_q[38]``; ``scan_out[14]`` and ``[15]`` are no longer among
+the five worst flat endpoints, whose last reads +7.9 ps. The worst path
+across the levels is ``u_link2``'s ``cr_free_vl[1]`` into the allocator's
+``occupancy_q[109]`` at +7.1 ps, as after round 4. The four-state
+simulation reads the synthesized netlist, which both bins share; it ran on
+run signoff_2 (Run signoff_2, section 6) and not again here.
+
+==================  ========  =========  ==========  =========  =======  =======  ========  ========  ======
+Database            Judged    Setup SS   TNS SS      Setup SS   Hold FF  Hold FF  Touched   Touched   SLVT
+                    by        func (ps)  func (ps)   shift      func     shift    in the    in all    share
+                                                     (ps)       (ps)     (ps)     round
+==================  ========  =========  ==========  =========  =======  =======  ========  ========  ======
+round4 (result)     sign-off  +3.7       0           +4,593.8   +7.6     +7.6     0         813       10.4%
+round5              round     +3.7       0           n/a        +7.6     n/a      7         820       10.4%
+round5 (result)     sign-off  +3.7       0           +4,593.8   +7.6     +7.6     7         820       10.4%
+==================  ========  =========  ==========  =========  =======  =======  ========  ========  ======
+
+The round's SLVT share is that of its cell report (6,414 of 61,468 cells);
+the targets script counts 6,414 of 61,454, taps and fill aside.

@@ -22,17 +22,19 @@ RTL freeze is declared at commit `cbbf34f`. The run's stages ran at commits
 `5866f46` (the top's post-route stage, final database and views, and the
 top's sign-off); the run went on in the same folder across sessions, and its
 top sign-off step was run by hand with 12 jobs in place of the script's 4
-(the record says so). In the **second bin** (941.2 ps, by timing ECO on
-those routed databases), the partition needs no change and signs off
-(`SIGNOFF PASS gyre_link_eco`), and the top, after four ECO rounds that
-touched 813 instances (1.32%), signs off too (`SIGNOFF PASS gyre_ltx_eco`,
-setup +3.7 ps, hold +7.6 ps; top_eco record, section 11). Flat timing of
-that result missed by 4.6 ps on `scan_out[14]`, a path that leaves
-partition 3 through the top, so a fifth round gave SLVT to the seven top
-cells of the two such paths (section 12); the sign-off of that round's
-result, with the release bars, was running when this was written.
-Release 1.0 is not made: the one clean `make signoff` that it needs has
-not run to its end (see Status).
+(the record says so). The **second bin** (941.2 ps, 1.0625 GHz) is
+**signed off** at both levels by timing ECO on those routed databases: the
+partition needs no change (`SIGNOFF PASS gyre_link_eco`), and the top,
+after five ECO rounds that touched 820 instances (1.33%), gives
+`SIGNOFF PASS gyre_ltx_eco` with the release bars (setup +3.7 ps, hold
++7.6 ps; top_eco record, section 13); flat timing, the scan flush and the
+targets pass on the second-bin databases too (the four-state simulation
+reads the synthesized netlist that both bins share). With the release bars
+(`signoff run ... --release`), all four configurations pass on run
+signoff_2's databases (Run signoff_2, section 8, and top_eco record,
+section 13). Release 1.0 is **not** made: it needs one clean
+`make signoff` from an empty build folder through both bins, and that run
+(signoff_3) has reached the top's detailed route (see Status).
 
 ## Targets and results
 
@@ -49,12 +51,13 @@ every figure that rests on an SRAM is an estimate.
 | Hold at 980.4 ps, top | WNS >= 0 | +7.0 ps (FF, both modes) | signoff_2, sign-off |
 | Flat timing of the block | as each level | func: setup +2.6 ps at SS (partition 3 into the occupancy counters), hold +7.0 ps at FF; shift: setup +4,594.6 ps at SS, hold +7.0 ps at FF; paths to SI false in functional mode where SE is held at 0 | `scripts/flat_timing.sh` on signoff_2 |
 | Setup at 941.2 ps (1.0625 GHz, by ECO), partition | WNS >= 0 after ECO | +29.9 ps (func, SS), hold +5.6 ps (FF); no instance touched | signoff_1 and signoff_2, sign-off of gyre_link_eco |
-| Setup at 941.2 ps (1.0625 GHz, by ECO), top | WNS >= 0 after ECO | +3.7 ps (func, SS), `sweep_busy` into the pick loop's order registers, after rounds 1 to 4 (flavour swaps, sizes, flavour swaps, hold) | signoff_2 second bin, sign-off of gyre_ltx_eco (top_eco section 11) |
-| Hold at 941.2 ps, top | WNS >= 0 at FF, both modes | +7.6 ps (FF, both modes) | signoff_2 second bin, sign-off |
-| Instances touched by ECO | at most 3% of each level | partition 0, top 813 (1.32%) | sign-off of gyre_link_eco and gyre_ltx_eco (frozen check) |
-| Flat timing, second bin | as each level | func setup -4.6 ps at SS on `scan_out[14]` from partition 3 (FLAT FAIL) after round 4; round 5 for it not yet judged flat | `scripts/flat_timing.sh` on signoff_2's ECO, top_eco section 12 |
+| Setup at 941.2 ps (1.0625 GHz, by ECO), top | WNS >= 0 after ECO | +3.7 ps (func, SS), `sweep_busy` into the pick loop's order registers, after five rounds (flavour swaps, sizes, flavour swaps, hold, SLVT on two scan output paths) | signoff_2 second bin, sign-off of gyre_ltx_eco with `--release` (top_eco section 13) |
+| Hold at 941.2 ps, top | WNS >= 0 at FF, both modes | +7.6 ps (FF, both modes) | the same |
+| Instances touched by ECO | at most 3% of each level | partition 0, top 820 (1.33%) | sign-off of gyre_link_eco and gyre_ltx_eco (frozen check) |
+| Flat timing, second bin | as each level | func: setup +3.7 ps at SS (the top's pick loop), hold +7.6 ps at FF; shift: hold +7.6 ps at FF; FLAT PASS (round 4's result had failed by 4.6 ps on `scan_out[14]`) | `scripts/flat_timing.sh` on signoff_2's second bin, top_eco sections 12 and 13 |
+| Throughput at 941.2 ps | 1,088 Gb/s | 1,088.2 Gb/s | bench run in the sign-off of gyre_ltx_eco |
 | Throughput, four links | 1,088 Gb/s | 1,088.2 Gb/s in both measuring windows | bench run workload |
-| SLVT share | at most 25% of cells | gyre_link 3.3%, gyre_ltx 9.2%; second bin gyre_link 3.3%, gyre_ltx 10.4% (after round 4) | `make targets` on signoff_2, and with `CHECK_SUFFIX=_eco` |
+| SLVT share | at most 25% of cells | gyre_link 3.3%, gyre_ltx 9.2%; second bin gyre_link 3.3%, gyre_ltx 10.4% | `make targets` on signoff_2, and with `CHECK_SUFFIX=_eco` |
 | Partition starting utilization | 54% | 53.4% at floorplan, 57.5% routed | link_trial_placement, link_route_4 |
 | Static IR drop, shared 1% partition and 2% top | 3% per rail in all | partition 0.47%, top 0.82%; 1.29% summed | signoff_2 sign-off, `make targets` |
 | Channels between partitions | at most 12 um | 7.99 to 8.04 um | top_trial_placement |
@@ -134,13 +137,20 @@ signed off at both levels by run signoff_2 (`SIGNOFF PASS gyre_link` and
 modes at SS, TT and FF and the project's own scripts passing (scan flush,
 four-state simulation, targets, flat timing), each shown to fail on a bad
 input kept in `tests/cases/` or named in its run record; the partition's
-second bin (`SIGNOFF PASS gyre_link_eco` in runs signoff_1 and signoff_2);
-`signoff run ... --release` on signoff_2's partition gives
-`SIGNOFF PASS gyre_link: 30 passed` and `SIGNOFF PASS gyre_link_eco:
-30 passed` (Run signoff_2, section 8); the top's second bin after four
-ECO rounds (`SIGNOFF PASS gyre_ltx_eco`, 813 instances touched, views
-written by `make top-eco-handoff`), with the scan flush and targets
-passing on both levels' second-bin databases.
+second bin at both levels (`SIGNOFF PASS gyre_link_eco` in runs signoff_1
+and signoff_2, `SIGNOFF PASS gyre_ltx_eco` after five ECO rounds), with
+flat timing, the scan flush and the targets passing on the second-bin
+databases, and views of both bins written by `make link-handoff`,
+`make top-handoff`, `make link-eco-handoff` and `make top-eco-handoff`;
+`signoff run ... --release` on signoff_2's databases gives
+`SIGNOFF PASS gyre_link: 30 passed`, `SIGNOFF PASS gyre_link_eco: 30
+passed`, `SIGNOFF PASS gyre_ltx: 31 passed` and `SIGNOFF PASS
+gyre_ltx_eco: 32 passed` (Run signoff_2, section 8; top_eco record,
+section 13). `runs/signoff.csv` holds the rows of the `--record` runs:
+gyre_ltx_eco's come from the sign-off after round 4, since the tool
+refuses `--record` with `--release`, and round 5's release run matched
+them within the record check's 2% (only the touched share moved, from
+1.3226% to 1.334%).
 
 How run signoff_2 was made, so that it can be judged: `make signoff` began
 on an empty build folder at commit `5614128` and was moved forward to
@@ -149,23 +159,25 @@ same folder in later sessions, and the top's post-route stage, final
 database and views ran at `5866f46`, which changed that stage. Its top
 sign-off step was run by hand, as the script runs it but with 12 jobs, and
 the own scripts likewise, after the make was stopped while the top's flow
-went on (Run signoff_2, section 6). A fresh `make signoff` from an empty
-folder at the current commit has not run.
+went on (Run signoff_2, section 6). The top's second bin was then made in
+the same folder by hand, with the make targets and commands that
+`make signoff` runs: rounds 1 and 2 at `5866f46` and `aa20d68`, rounds 3
+and 4 at `e93672b`, round 5 and the views at `1ea2dfc`, each sign-off with
+10 jobs (top_eco record, sections 9 to 13). A fresh `make signoff` from an
+empty folder at the current commit has not run to its end.
 
 Open, as listed in `signoff/pending` and in `runs/`:
 
-- Flat timing of the second bin: after round 4 it fails by 4.6 ps on
-  `scan_out[14]`, from partition 3's last scan flop through the top, which
-  the partition's timing view reads 13 ps early (top_eco record,
-  section 12). Round 5 gave SLVT to the seven top cells of the two paths
-  to `scan_out[14]` and `[15]`; its sign-off with the release bars and
-  flat timing on it had not ended when this was written.
-- Release 1.0: a fresh `make signoff RECORD=--record` from a clean checkout
-  and an empty build folder began at commit `aa20d68` (runs/signoff_3.rst);
-  it built the partition and signed off both its bins, and its top had
-  reached detailed routing when it was held, so that the top's second-bin
-  runs of signoff_2 had the memory. `signoff run signoff/gyre_ltx.toml
-  --release` on signoff_2's top is in section 8 of record signoff_2.
+- Release 1.0: a fresh `make signoff RECORD=--record` from a clean clone
+  and an empty build folder began at commit `aa20d68` (record signoff_3).
+  It built the partition and signed off both its bins with signoff_2's
+  figures to the last digit, and its top repeats signoff_2's stages; the
+  top's detailed route was held while the second-bin runs of signoff_2 took
+  the memory, and was running again when this was written. The run's
+  ECO stages will use the five rounds of the current commit, which
+  signoff_2's top reached in two steps (rounds 1 to 4, then round 5).
+  Until it ends and `--release` passes on its four configurations, no
+  version 1.0 is named.
 - The post-route stage repairs hold in a session of both corners, which
   reads axi_clk and some scan inputs too pessimistic (`flow_eco_hold`).
   In run signoff_2 its first pass added 59 hold buffers against a judged
