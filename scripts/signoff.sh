@@ -42,34 +42,26 @@ step link_signoff signoff run signoff/gyre_link.toml -j "$jobs" $record
 step link_eco_flow make --no-print-directory link-eco-handoff THREADS="$threads"
 step link_eco_signoff signoff run signoff/gyre_link_eco.toml -j "$jobs" $record
 
-# wait_logged PID LOG: the status of a step that ran in the background,
-# with its log printed when it ends
-wait_logged() {
-    local pid=$1 log=$2
-    wait "$pid"
+top_flow_wait() {
+    wait "$top_flow_pid"
     local status=$?
-    cat "$log"
+    cat "$top_flow_log"
     return $status
 }
-step top_flow wait_logged "$top_flow_pid" "$top_flow_log"
-
-# The top's second bin: ECO rounds on its routed database, which read the
-# partition's ECO views and the top's own flow results, not its sign-off,
-# so they run beside the top's sign-off and the own scripts on the first
-# bin.  A round's detailed route (about 27 GB) and a top sign-off (10 to
-# 15 GB) fit the 47 GB of the machine side by side.
-top_eco_flow_log=build/signoff_top_eco_flow.log
-echo "signoff: top_eco_flow started beside the top's sign-off, log $top_eco_flow_log"
-make --no-print-directory top-eco-handoff THREADS="$threads" > "$top_eco_flow_log" 2>&1 &
-top_eco_flow_pid=$!
+step top_flow top_flow_wait
 step top_signoff signoff run signoff/gyre_ltx.toml -j "$jobs" $record
+
+# The top's second bin: ECO rounds on its signed-off database, which read
+# the partition's ECO views.  They read only the flow's results, but they
+# run after the top's sign-off and not beside it: a round's detailed route
+# (about 27 GB) beside a top sign-off (the command itself held 9 GB, and
+# its checks more) ran the machine's 47 GB out of memory (run signoff_4).
+step top_eco_flow make --no-print-directory top-eco-handoff THREADS="$threads"
+step top_eco_signoff signoff run signoff/gyre_ltx_eco.toml -j "$jobs" $record
 
 # Own scripts on the routed databases and both levels' reports
 step own_checks make --no-print-directory own-checks
 step flat_timing env THREADS="$threads" bash scripts/flat_timing.sh
-
-step top_eco_flow wait_logged "$top_eco_flow_pid" "$top_eco_flow_log"
-step top_eco_signoff signoff run signoff/gyre_ltx_eco.toml -j "$jobs" $record
 
 # The same on the second bin's databases.  The four-state check reads the
 # synthesized netlist that both bins share, so it runs once, above.

@@ -116,8 +116,7 @@ and failed steps. `CI_JOBS` sets the cores of each sign-off run (8) and
 `make signoff` builds both levels from a clean checkout to GDS, runs
 `signoff` on each level, the own scripts (`make own-checks`) and flat timing
 (`make flat-timing`), with the top's flow beside the partition's sign-off
-and second bin, and the top's ECO rounds beside the top's sign-off and the
-first bin's own scripts. It takes hours and runs outside CI;
+and second bin. It takes hours and runs outside CI;
 `make signoff RECORD=--record` renews `runs/signoff.csv`. Other targets:
 `make link-STAGE` and `make top-STAGE` for the stages synth, floorplan, gpl,
 place, cts, grt, route, eco and final (each stage is redone only when the
