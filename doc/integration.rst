@@ -228,8 +228,8 @@ from the same routed databases, and the second bin's views differ from the
 first's only by the rounds' cells and wires.
 
 ==============================  =================  =================
-Figure (sign-off, run           First bin,         Second bin,
-signoff_2)                      980.4 ps           941.2 ps
+Figure (sign-off, runs          First bin,         Second bin,
+signoff_2 and signoff_4)        980.4 ps           941.2 ps
 ==============================  =================  =================
 Partition setup at SS           +66.2 ps           +29.9 ps
 Partition hold at FF            +5.6 ps            +5.6 ps
@@ -240,6 +240,10 @@ Top static drop, worst rail     0.82%              0.84%
 Instances touched by ECO        n/a                0 (partition),
                                                    820 (top)
 ==============================  =================  =================
+
+Run signoff_4 of the Gyre-LTX Run Register is the release run of version
+1.0: it built both bins of both levels from an empty build folder and gave
+every figure of the table again, with the release bars.
 
 Every figure above that passes through an SRAM rests on its typical-only
 view with 10% derate, and is an estimate.

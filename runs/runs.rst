@@ -61,6 +61,13 @@ signoff_2 ECO r5 (941.2 ps)   gyre_ltx    sign-off   +3.7        0           +7.
 signoff_3                     gyre_link   sign-off   +66.2       0           +5.6    0         0       11,268 die
 signoff_3 (941.2 ps)          gyre_link   sign-off   +29.9       0           +5.6    0         0       11,268 die
 signoff_3                     gyre_ltx    groute     -82.1       -122.9      -62.0   0         n/r     96,097 die
+signoff_4                     gyre_link   sign-off   +66.2       0           +5.6    0         0       11,268 die
+signoff_4 (941.2 ps)          gyre_link   sign-off   +29.9       0           +5.6    0         0       11,268 die
+signoff_4                     gyre_ltx    groute     -82.1       -122.9      -62.0   0         n/r     96,097 die
+signoff_4 (routed)            gyre_ltx    route      -25.1       n/a         -6.4    0         0       96,097 die
+signoff_4 (post-route)        gyre_ltx    route      +7.3        n/a         +1.8    0         0       96,097 die
+signoff_4                     gyre_ltx    sign-off   +7.3        0           +7.0    0         0       96,097 die
+signoff_4 ECO (941.2 ps)      gyre_ltx    sign-off   +3.7        0           +7.6    0         0       96,097 die
 ============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and
@@ -111,3 +118,8 @@ which gave SLVT to seven cells on the paths to ``scan_out[14]`` and
 The signoff_3 rows come from a third ``make signoff`` on a clean clone and
 an empty build folder (runs/signoff_3.rst), which repeats signoff_2's
 figures stage by stage; its top was held at the start of detailed routing.
+Its build folder was lost before it went on. The signoff_4 rows come from
+the release run, a fourth ``make signoff`` on a clean clone and an empty
+build folder (runs/signoff_4.rst), with the same figures as signoff_2 at
+every stage and sign-off; the row signoff_4 ECO is the top's second bin
+after rounds 1 to 5.

@@ -52,3 +52,10 @@ detailed route went on. The top's detailed route, post-route stage, final
 database, views and sign-off, the top's ECO rounds and second-bin sign-off,
 the own scripts and flat timing of this run had not ended when this record
 was written.
+
+4 End of the run
+================
+
+The run did not go on: its build folder was gone when the next session
+began, with the rest of the build cache. The release run was made again
+from an empty folder as run signoff_4 (runs/signoff_4.rst).

@@ -10,7 +10,7 @@ and CRC-32, and keep a 256-flit replay buffer. Registers are reached over
 AXI4-Lite. The block is designed for 1.02 GHz in its first speed bin and
 1.0625 GHz after timing ECO.
 
-![Top level with its four partitions, routed (run signoff_2, final database; power grid, fill and wires on M6 and above hidden)](runs/pictures/signoff_2_top.png)
+![Top level with its four partitions, routed (runs signoff_2 and signoff_4, whose pictures of the final database are the same file; power grid, fill and wires on M6 and above hidden)](runs/pictures/signoff_2_top.png)
 
 The first speed bin is **signed off** at both levels: run signoff_2, one
 `make signoff RECORD=--record` begun on an empty build folder, gives
@@ -32,14 +32,27 @@ targets pass on the second-bin databases too (the four-state simulation
 reads the synthesized netlist that both bins share). With the release bars
 (`signoff run ... --release`), all four configurations pass on run
 signoff_2's databases (Run signoff_2, section 8, and top_eco record,
-section 13). Release 1.0 is **not** made: it needs one clean
-`make signoff` from an empty build folder through both bins, and that run
-(signoff_3) has reached the top's detailed route (see Status).
+section 13). Release 1.0 is
+commit `8e721f5`. Its release run, signoff_4, began as one
+`make signoff RECORD=--record` on a clean clone with an empty build folder
+and built both levels to GDS in both bins; `signoff run ... --release`
+passed on all four configurations of its databases, and the own scripts and
+flat timing passed on both bins. Every figure of that run equals run
+signoff_2's. Its stages ran at `e18cf28`, whose inputs to every stage and
+sign-off configuration are those of `8e721f5` (the two differ in the order
+of `scripts/signoff.sh` only). Two steps did not run as the script runs
+them: a round's detailed route beside the top's sign-off ran out of memory,
+so the top's ECO rounds and the steps after them ran by hand; and the
+second bin's `--record` sign-off of the top was ended for memory too, so
+`runs/signoff.csv` keeps run signoff_2's rows for gyre_ltx_eco, with which
+signoff_4's release run compared its figures (Run signoff_4).
 
 ## Targets and results
 
 The figures come from the runs named in the last column, recorded in `runs/`,
-on the frozen RTL of commit `cbbf34f`. Sign-off figures are at 980 ps, or
+on the frozen RTL of commit `cbbf34f`. Run signoff_4, the release run,
+measured every sign-off, flat-timing and targets figure of run signoff_2
+again, with the same result to the last digit. Sign-off figures are at 980 ps, or
 941.2 ps where the row says so, on extracted parasitics with 5% OCV and 10% on the typical-only SRAM views, so
 every figure that rests on an SRAM is an estimate.
 
@@ -147,11 +160,14 @@ databases, and views of both bins written by `make link-handoff`,
 `SIGNOFF PASS gyre_link: 30 passed`, `SIGNOFF PASS gyre_link_eco: 30
 passed`, `SIGNOFF PASS gyre_ltx: 31 passed` and `SIGNOFF PASS
 gyre_ltx_eco: 32 passed` (Run signoff_2, section 8; top_eco record,
-section 13). `runs/signoff.csv` holds the rows of the `--record` runs:
-gyre_ltx_eco's come from the sign-off after round 4, since the tool
-refuses `--record` with `--release`, and round 5's release run matched
-them within the record check's 2% (only the touched share moved, from
-1.3226% to 1.334%).
+section 13). Release 1.0, commit `8e721f5`: run signoff_4 made both bins
+of both levels from an empty build folder and passed every sign-off, own
+script and release run above again, with the same figures. `runs/signoff.csv`
+holds the rows that its `--record` runs wrote for gyre_link, gyre_link_eco
+and gyre_ltx; its `--record` run of gyre_ltx_eco was ended by the kernel
+for memory (three top sign-offs side by side), so that configuration's
+rows are still those of run signoff_2's sign-off after round 4, with which
+the release run of signoff_4 compared its figures (Run signoff_4).
 
 How run signoff_2 was made, so that it can be judged: `make signoff` began
 on an empty build folder at commit `5614128` and was moved forward to
@@ -164,21 +180,27 @@ went on (Run signoff_2, section 6). The top's second bin was then made in
 the same folder by hand, with the make targets and commands that
 `make signoff` runs: rounds 1 and 2 at `5866f46` and `aa20d68`, rounds 3
 and 4 at `e93672b`, round 5 and the views at `1ea2dfc`, each sign-off with
-10 jobs (top_eco record, sections 9 to 13). A fresh `make signoff` from an
-empty folder at the current commit has not run to its end.
+10 jobs (top_eco record, sections 9 to 13).
+
+How release 1.0 was made: `make signoff RECORD=--record THREADS=8
+SIGNOFF_JOBS=8` on a clean clone with an empty build folder, started at
+`b02c9d6` and moved at once to `e18cf28` (a change of `scripts/signoff.sh`
+only), ran the partition's flow, sign-off and second bin, the top's flow to
+its views and the top's sign-off. That commit's script ran the top's ECO
+rounds beside the top's sign-off, and round 2's detailed route was ended by
+the kernel for memory; the make was stopped, and the rest of its steps
+(ECO rounds 2 to 5 and views, the own scripts and flat timing of both
+bins) ran by hand in the same folder as the script runs them, with no top
+sign-off beside a round's detailed route. The second bin's `--record`
+sign-off of the top, started beside the two release runs of the top, was
+ended by the kernel for memory and did not run again; the second bin's
+targets and flat timing read its release run's folder instead. Commit
+`8e721f5` puts the rounds after the top's sign-off again and is release
+1.0. The `--release` runs
+followed on the run's databases (Run signoff_4).
 
 Open, as listed in `signoff/pending` and in `runs/`:
 
-- Release 1.0: a fresh `make signoff RECORD=--record` from a clean clone
-  and an empty build folder began at commit `aa20d68` (record signoff_3).
-  It built the partition and signed off both its bins with signoff_2's
-  figures to the last digit, and its top repeats signoff_2's stages; the
-  top's detailed route was held while the second-bin runs of signoff_2 took
-  the memory, and was running again when this was written. The run's
-  ECO stages will use the five rounds of the current commit, which
-  signoff_2's top reached in two steps (rounds 1 to 4, then round 5).
-  Until it ends and `--release` passes on its four configurations, no
-  version 1.0 is named.
 - The post-route stage repairs hold in a session of both corners, which
   reads axi_clk and some scan inputs too pessimistic (`flow_eco_hold`).
   In run signoff_2 its first pass added 59 hold buffers against a judged
