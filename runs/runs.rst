@@ -122,4 +122,7 @@ Its build folder was lost before it went on. The signoff_4 rows come from
 the release run, a fourth ``make signoff`` on a clean clone and an empty
 build folder (runs/signoff_4.rst), with the same figures as signoff_2 at
 every stage and sign-off; the row signoff_4 ECO is the top's second bin
-after rounds 1 to 5.
+after rounds 1 to 5. A second ``make signoff`` in the same folder, with
+every stage up to date, gave the same sign-off figures on all four
+configurations (runs/signoff_4.rst, section 7), so it has no rows of its
+own.

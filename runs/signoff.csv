@@ -56,13 +56,13 @@ gyre_ltx_eco,bench_throughput_unordered_gbps,1088.2
 gyre_ltx_eco,cell_area_um2,8202.94
 gyre_ltx_eco,core_area_um2,94575.1
 gyre_ltx_eco,die_area_um2,96097.3
-gyre_ltx_eco,eco_touched_pct,1.32264
+gyre_ltx_eco,eco_touched_pct,1.33403
 gyre_ltx_eco,excepted_endpoints,32
 gyre_ltx_eco,exceptions,13
 gyre_ltx_eco,hold_slack_ns,0.007572
 gyre_ltx_eco,max_delays_ns,12.8236
 gyre_ltx_eco,period_ns,0.9412
-gyre_ltx_eco,power_mw,312.739
+gyre_ltx_eco,power_mw,312.74
 gyre_ltx_eco,setup_slack_ns,0.003728
 gyre_ltx_eco,synth_cells,43403
 gyre_ltx_eco,timed_endpoints,41468

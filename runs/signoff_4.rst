@@ -251,7 +251,67 @@ Setup +3.7 ps at SS (``sweep_busy`` into ``u_pick.order_q[38]``), hold
 instances touched (1.334%): the figures of run signoff_2's release run
 after round 5 (top_eco record, section 13).
 
-7 What the run gives
+7 make signoff again, whole, in the same folder
+===============================================
+
+In a later session, on the same day, the build folder of this run was
+still there. The clone was brought to commit ``768519f`` (records only
+since ``8e721f5``), and ``make signoff RECORD=--record THREADS=8
+SIGNOFF_JOBS=12`` ran once more in the same folder, from 16:25 to 18:15,
+without a stop and with nothing else running beside it but, from 17:45,
+the release run below. Its order is that of release 1.0: the top's ECO
+rounds after the top's sign-off. Every flow stage of both levels and both
+bins was up to date (``[round1] up to date`` ... ``[views] up to date``),
+since no input of a stage had changed, and every sign-off, own script and
+flat timing ran again::
+
+    SIGNOFF PASS gyre_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS gyre_link_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gyre_ltx: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS gyre_ltx_eco: 31 passed; not applicable: antenna, rebuilt, record
+    figures: ... power_mw=312.74 period_ns=0.9412 setup_slack_ns=0.003728 hold_slack_ns=0.007572 timed_endpoints=41468 exceptions=13 excepted_endpoints=32 max_delays_ns=12.824 eco_touched_pct=1.334
+    TARGETS PASS (7_final databases)
+    OWN CHECKS PASS
+    FLAT PASS
+    TARGETS PASS (7_final databases)
+    OWN CHECKS PASS
+    FLAT PASS
+    signoff: 12 passed, 0 failed
+
+The top's sign-off took about 34 minutes and the second bin's about 39
+(``-j 12``).
+Every figure of sections 2, 3, 5 and 6 came again: the four
+configurations' sign-off figures, the scan flush (4 of 4 and 20 of 20
+chains on both bins), the four-state simulation, the targets (SLVT 3.3%,
+9.2% and 10.4%; drop 1.29% and 1.32%) and both bins' flat timing tables,
+to the last digit. The second bin's targets and flat timing now read
+``build/signoff/gyre_ltx_eco``, as the script names it.
+
+``--record`` wrote ``runs/signoff.csv``. Its rows for gyre_link,
+gyre_link_eco and gyre_ltx are the ones already committed; of the
+gyre_ltx_eco rows, which run signoff_2's sign-off after round 4 had
+written, two changed: ``eco_touched_pct`` from 1.32264 to 1.33403 (round
+5's seven cells) and ``power_mw`` from 312.739 to 312.74.
+
+``signoff run signoff/gyre_ltx_eco.toml --release -j 7 --out
+build/signoff_release/gyre_ltx_eco_rec`` then compared the second bin with
+those new rows::
+
+    PASS  frozen       5 of 5 items passed, 320 s
+    PASS  slack        42 of 42 items passed, 719 s
+    PASS  clocks       16 of 16 items passed, 1855 s
+    PASS  drc          3 of 3 items passed, 2456 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... power_mw=312.74 period_ns=0.9412 setup_slack_ns=0.003728 hold_slack_ns=0.007572 timed_endpoints=41468 exceptions=13 excepted_endpoints=32 max_delays_ns=12.824 eco_touched_pct=1.334
+    SIGNOFF PASS gyre_ltx_eco: 32 passed; not applicable: antenna, rebuilt
+
+It started beside the own scripts and flat timing of the second
+``make signoff`` and ended at 18:25. The release runs of gyre_link,
+gyre_link_eco and gyre_ltx (section 6) compared rows that this second
+``--record`` pass wrote again unchanged, and were not repeated.
+
+8 What the run gives
 ====================
 
 Both levels give ``SIGNOFF PASS`` at 980.4 ps (first bin) and 941.2 ps
@@ -259,16 +319,14 @@ Both levels give ``SIGNOFF PASS`` at 980.4 ps (first bin) and 941.2 ps
 with the release bars on all four configurations; the own scripts and flat
 timing pass on both bins, and ``make link-handoff``, ``make top-handoff``,
 ``make link-eco-handoff`` and ``make top-eco-handoff`` wrote every view.
-Every figure equals run signoff_2's. What this run did not do as
-``make signoff`` does it:
+Every figure equals run signoff_2's.
 
-* its top's ECO rounds and every step after them ran by hand, in the
-  script's steps, after the make was stopped (section 4);
-* the second bin's ``--record`` sign-off of the top was ended for memory,
-  so its rows in ``runs/signoff.csv`` are run signoff_2's, compared by this
-  run's release run and not written by it;
-* the second bin's targets and flat timing read the release run's
-  sign-off folder, which the script does not name.
-
-``runs/signoff.csv`` of the clone, after this run, differs from the
-committed one in no row.
+The first ``make signoff`` did not run whole: after the stop for memory
+(section 4), the top's ECO rounds and every step after them ran by hand in
+the script's steps, and the second bin's ``--record`` sign-off of the top
+was ended for memory. The run then went on in the same folder, as stages
+are content-hashed: the second ``make signoff`` (section 7), at the order
+of release 1.0, found every stage up to date and ran all twelve of its
+steps without a stop (``signoff: 12 passed, 0 failed``). Its ``--record``
+runs wrote ``runs/signoff.csv`` for all four configurations, and the
+second bin's targets and flat timing read the folder that the script names.

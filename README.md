@@ -40,12 +40,13 @@ passed on all four configurations of its databases, and the own scripts and
 flat timing passed on both bins. Every figure of that run equals run
 signoff_2's. Its stages ran at `e18cf28`, whose inputs to every stage and
 sign-off configuration are those of `8e721f5` (the two differ in the order
-of `scripts/signoff.sh` only). Two steps did not run as the script runs
-them: a round's detailed route beside the top's sign-off ran out of memory,
-so the top's ECO rounds and the steps after them ran by hand; and the
-second bin's `--record` sign-off of the top was ended for memory too, so
-`runs/signoff.csv` keeps run signoff_2's rows for gyre_ltx_eco, with which
-signoff_4's release run compared its figures (Run signoff_4).
+of `scripts/signoff.sh` only). The first `make signoff` of that run was
+stopped when a round's detailed route beside the top's sign-off ran out of
+memory, and its later steps ran by hand; a second `make signoff` in the
+same folder, at the order of release 1.0, found every stage up to date and
+ran all its sign-offs, own scripts and flat timing without a stop
+(`signoff: 12 passed, 0 failed`), writing `runs/signoff.csv` with
+`--record` for all four configurations (Run signoff_4, section 7).
 
 ## Targets and results
 
@@ -163,11 +164,8 @@ gyre_ltx_eco: 32 passed` (Run signoff_2, section 8; top_eco record,
 section 13). Release 1.0, commit `8e721f5`: run signoff_4 made both bins
 of both levels from an empty build folder and passed every sign-off, own
 script and release run above again, with the same figures. `runs/signoff.csv`
-holds the rows that its `--record` runs wrote for gyre_link, gyre_link_eco
-and gyre_ltx; its `--record` run of gyre_ltx_eco was ended by the kernel
-for memory (three top sign-offs side by side), so that configuration's
-rows are still those of run signoff_2's sign-off after round 4, with which
-the release run of signoff_4 compared its figures (Run signoff_4).
+holds the rows that the `--record` runs of its second `make signoff` wrote
+for all four configurations (Run signoff_4, section 7).
 
 How run signoff_2 was made, so that it can be judged: `make signoff` began
 on an empty build folder at commit `5614128` and was moved forward to
@@ -193,11 +191,17 @@ the kernel for memory; the make was stopped, and the rest of its steps
 bins) ran by hand in the same folder as the script runs them, with no top
 sign-off beside a round's detailed route. The second bin's `--record`
 sign-off of the top, started beside the two release runs of the top, was
-ended by the kernel for memory and did not run again; the second bin's
-targets and flat timing read its release run's folder instead. Commit
-`8e721f5` puts the rounds after the top's sign-off again and is release
-1.0. The `--release` runs
-followed on the run's databases (Run signoff_4).
+ended by the kernel for memory. Commit `8e721f5` puts the rounds after the
+top's sign-off again and is release 1.0. The `--release` runs followed on
+the run's databases. In a later session the same folder was still there,
+and `make signoff RECORD=--record THREADS=8 SIGNOFF_JOBS=12` ran again in
+it at `768519f` (whose scripts are those of `8e721f5`): every stage was up
+to date, and its twelve steps (each level's flow, as up to date, and
+sign-off in both bins, the own scripts and flat timing of both bins) passed
+without a stop in under two hours, with every figure of the first pass;
+its `--record` runs wrote `runs/signoff.csv`, and the second bin's
+`--release` run of the top was repeated against those rows (Run
+signoff_4, section 7).
 
 Open, as listed in `signoff/pending` and in `runs/`:
 
