@@ -11,7 +11,8 @@ area and pin counts against the floorplan, and timing budgets across the
 boundaries and corners. Every budget was recomputed. A case was kept only when
 it could be shown to fail, and the plan was then fixed. Cases R1 to R12 come
 from the first review, and cases C1 to C5 from a second reading of the fixed
-plan. Sections of the Gyre-LTX Specification give each fix in full. Later
+plan. Cases S1 to S4 come from the review of the spare-cell plan for
+release 1.1 (section 3). Sections of the Gyre-LTX Specification give each fix in full. Later
 work that changes the architecture is reviewed the same way.
 
 2 Cases
@@ -185,3 +186,60 @@ The cases, their fixes and the runs that cover them are listed below.
      - 16 slots reserved per VL and no shared pool, so a paused VL holds only
        its own slots.
      - bench run workload (part with a paused VL)
+
+3 Spare Cells
+=============
+
+The plan to add spare cells for metal-only changes was read with the
+specification, the released flow and the sign-off tool's manual. Its cases,
+fixes and the runs or tests that answer them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flip-flops with their clock pins tied are unclocked registers,
+       which the final stage's setup check, sign-off's constrained check
+       and the clock arrival script reject.
+     - high
+     - Spare flip-flops are on the level's clock and balanced as ordinary
+       sinks, only their D, SI and SE are tied, and they stay out of the
+       scan chains. The floorplan check's chain rule passes over
+       ``spare_*``. The top's clusters in the south rows, where no clock
+       runs, carry gates only.
+     - final stages and sign-off of both levels with the spares in (run
+       spares_1), the floorplan check on the partition's placed database
+       in CI, and the spare lines of the targets script
+   * - S2
+     - Spares placed after the post-route repair move neighbours and clock
+       trunks in the router's pass, with nothing after it to repair the
+       few picoseconds that the worst paths have.
+     - high
+     - Spares are created after global placement, so that legalization,
+       the clock tree, routing and the post-route repair treat them as
+       ordinary cells, and both levels are closed again on the new bases.
+     - sign-off of both levels at 980.4 ps on the new bases (run spares_1)
+   * - S3
+     - The frozen check's logic item cannot see a cell that drives nothing,
+       so it cannot show the spares unchanged by the ECO rounds.
+     - medium
+     - The targets script compares every spare instance (master, place,
+       orientation and pin nets) between each level's base and second-bin
+       databases, and every spare's name and master with the level's
+       placed database.
+     - the spare lines of the targets script in both bins, shown to fail
+       on ``tests/cases/spare_cluster_removed.tcl`` and
+       ``tests/cases/spare_moved.tcl``
+   * - S4
+     - An exception row for the sign-off tool would leave the verdict open,
+       and a release run accepts nothing open.
+     - medium
+     - Spares are built as the tool's manual describes (inputs tied, gates
+       and ties dont_touch, flip-flops free), with no new pending row.
+     - the release runs of all four configurations on the new bases

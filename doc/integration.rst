@@ -247,3 +247,59 @@ every figure of the table again, with the release bars.
 
 Every figure above that passes through an SRAM rests on its typical-only
 view with 10% derate, and is an estimate.
+
+11 Spare Cells
+==============
+
+Both levels carry spare cells, so that a later logic change can be made in
+the wiring alone, without a new base. The spares are grouped in clusters of
+twelve RVT cells. Each cluster holds the gate types that the synthesized
+netlists of both levels use most, two flip-flops of the registers' type and
+its own two tie cells, as listed below.
+
+==========  ========================  ===========================================
+Role        Cell                      Inputs held by
+==========  ========================  ===========================================
+``inv1``    ``INVx1_ASAP7_75t_R``     tie-low
+``inv2``    ``INVx2_ASAP7_75t_R``     tie-low
+``buf``     ``BUFx2_ASAP7_75t_R``     tie-low
+``nand2``   ``NAND2x1_ASAP7_75t_R``   tie-high
+``nor2``    ``NOR2x1_ASAP7_75t_R``    tie-low
+``aoi21``   ``AOI21x1_ASAP7_75t_R``   tie-high
+``oai22``   ``OAI22x1_ASAP7_75t_R``   tie-low
+``xor2``    ``XOR2x2_ASAP7_75t_R``    tie-low
+``ff0``     ``SDFHx1_ASAP7_75t_R``    D, SI and SE on tie-low, CLK on ``clk``
+``ff1``     ``SDFHx1_ASAP7_75t_R``    D, SI and SE on tie-low, CLK on ``clk``
+``tiehi``   ``TIEHIx1_ASAP7_75t_R``   drives the cluster's tie-high net
+``tielo``   ``TIELOx1_ASAP7_75t_R``   drives the cluster's tie-low net
+==========  ========================  ===========================================
+
+The top's clusters in the rows below the partitions, where no clock runs,
+carry a second NAND2 and NOR2 (``nand2b`` and ``nor2b``) in place of the
+flip-flops. Outputs are left open. Instances are named ``spare_cNN_ROLE``
+and the tie nets ``spare_cNN_hi`` and ``spare_cNN_lo``, with clusters
+numbered by row from the south-west corner.
+
+The clusters are created after global placement and before legalization, so
+the clock tree, routing and the post-route repair treat them as ordinary
+cells. They stand on a staggered lattice with 27 um between rows and 54 um
+between points of a row, every other row shifted by 27 um. Each logic cell
+therefore lies within 30 um of a spare, Manhattan, at the level's final
+stage. At the top the lattice reaches one pitch past the core's edges,
+because the SRAM clock buffers and their repeaters come after placement along
+the north edge. Extra clusters sit at the centres of the control logic: at
+the top three at the allocator, two at the flowset pick and two at the
+register block, and in the partition one at the link state, one at the
+credit return and two at the replay control. The spare flip-flops are leaves
+of the balanced register tree, as ordinary sinks, and are in no scan chain.
+
+A metal-only change takes the spares nearest to the logic that it changes.
+It cuts each used input from its tie net and wires the inputs and the output
+to the logic. The tie cells stay in place, so the unused inputs of a cluster
+stay held. A spare flip-flop is already on ``clk``, with SE held low, so it
+works as a register outside the scan chains. The change may add, remove or
+move no cell, and it may change signal wires and vias only, from V1 and M2
+up to the level's top signal layer (M6 in the partition, M7 at the top).
+The cells' own layers, the power grid and the pins stay as they are. The
+gates, the ties and the tie nets are dont_touch in the database, so a
+change script must clear that mark on what it edits.

@@ -29,6 +29,10 @@ SETUP_MARGIN_PS           ?= 10
 HOLD_MARGIN_PS            ?= 20
 HOLD_CELLS                ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 HOLD_BUFFER_PERCENT       ?= 40
+SPARE_REACH_UM            ?= 30
+SPARE_PITCH_UM            ?= 27
+SPARE_UNCLOCKED_BELOW_UM  ?=
+SPARE_CLOCK_PORT          ?= clk
 CLOCK_MIN_ROUTING_LAYER   ?= M4
 GRT_LAYER_ADJUSTMENT      ?= 0.25
 GRT_CONGESTION_ITERATIONS ?= 50
@@ -116,7 +120,8 @@ GPL_INPUTS := $(COMMON_INPUTS) $(BUILD_DIR)/2_floorplan.odb $(SDC_FUNC) \
               $(wildcard $(LEVEL_DIR)/place.tcl) $(EXTRA_HOOK_INPUTS)
 
 PLACE_INPUTS := $(COMMON_INPUTS) $(BUILD_DIR)/3_gpl.odb $(SDC_FUNC) \
-                $(SCRIPTS_DIR)/detail_place.tcl
+                $(SCRIPTS_DIR)/detail_place.tcl $(SCRIPTS_DIR)/spares.tcl \
+                $(SCRIPTS_DIR)/spare_recipe.tcl
 
 # Back end stages read both corners.  Each hashes the flow settings and its
 # own, and the database before it, but not the make files, so that an edit
@@ -124,6 +129,8 @@ PLACE_INPUTS := $(COMMON_INPUTS) $(BUILD_DIR)/3_gpl.odb $(SDC_FUNC) \
 BACK_CORNERS := SS FF
 
 GPL_VARIABLES    := SCAN_DOMAIN_GATES SCAN_LOCKUP_CELL
+PLACE_VARIABLES  := SPARE_REACH_UM SPARE_PITCH_UM SPARE_CELLS_MIN SPARE_CONTROL \
+                    SPARE_UNCLOCKED_BELOW_UM SPARE_CLOCK_PORT
 REPAIR_VARIABLES := SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS HOLD_BUFFER_PERCENT
 CTS_VARIABLES    := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_CLOCK_PINS CTS_CLUSTER_SIZE \
                     CTS_CLUSTER_DIAMETER $(REPAIR_VARIABLES)
@@ -166,6 +173,8 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CORE_UTILIZATION
 export CORE_WIDTH_UM CORE_HEIGHT_UM
 export SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_BITS SCAN_ENABLE_PORT SCAN_EXCLUDE
 export SCAN_DOMAIN_GATES SCAN_LOCKUP_CELL
+export SPARE_REACH_UM SPARE_PITCH_UM SPARE_CELLS_MIN SPARE_CONTROL
+export SPARE_UNCLOCKED_BELOW_UM SPARE_CLOCK_PORT
 export STAGE_SETTINGS := $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
 export CLOCK_MIN_ROUTING_LAYER GRT_LAYER_ADJUSTMENT GRT_CONGESTION_ITERATIONS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_CLOCK_PINS SETUP_MARGIN_PS HOLD_MARGIN_PS
@@ -192,7 +201,7 @@ gpl: floorplan
 	    $(OPENROAD_RUN) $(SCRIPTS_DIR)/global_place.tcl
 
 place: gpl
-	@$(STAGE) place $(BUILD_DIR)/4_place.odb $(PLACE_INPUTS) -- \
+	@$(call stage_settings,PLACE_VARIABLES) $(STAGE) place $(BUILD_DIR)/4_place.odb $(PLACE_INPUTS) -- \
 	    $(OPENROAD_RUN) $(SCRIPTS_DIR)/detail_place.tcl
 
 # ============================================================================

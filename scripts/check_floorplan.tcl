@@ -378,6 +378,11 @@ run_check scan {
   set scan_flops {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    # Spare flops hold SE low and stay out of the chains, so they are
+    # passed over here; the targets script checks their ties.
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[string match SDF* $master_name]} {
       dict set scan_flops [$inst getName] 0
       if {[buffer_root [[$inst findITerm SE] getNet]] ne $scan_enable} {

@@ -9,7 +9,9 @@
 # SIGNOFF_DIR the folder that holds each level's signoff report.json,
 # CHECK_TARGETS a few targets by pattern (all by default), CHECKS_DIR the
 # folder of the results, and CHECK_SUFFIX=_eco the second bin's databases
-# and reports (build/DESIGN_eco, SIGNOFF_DIR/DESIGN_eco).
+# and reports (build/DESIGN_eco, SIGNOFF_DIR/DESIGN_eco), whose spare cells
+# are compared with the base databases'.  In both bins the spare cells are
+# compared with each level's placed database, build/DESIGN/4_place.odb.
 
 set -u -o pipefail
 
@@ -67,6 +69,8 @@ for design in $designs; do
 done
 
 TOP_ODB=$build/gyre_ltx$suffix/$stage.odb LINK_ODB=$build/gyre_link$suffix/$stage.odb \
+TOP_BASE_ODB=$build/gyre_ltx/$stage.odb LINK_BASE_ODB=$build/gyre_link/$stage.odb \
+TOP_PLACED_ODB=$build/gyre_ltx/4_place.odb LINK_PLACED_ODB=$build/gyre_link/4_place.odb \
 CHECKS_DIR=$checks SIGNOFF_DIR=${SIGNOFF_DIR:-build/signoff} CHECK_STAGE=$stage CHECK_TARGETS="${CHECK_TARGETS:-}" \
 CHECK_SUFFIX=$suffix CLOCK_PERIOD_PS=$period \
   openroad -exit -no_init -no_splash -threads $threads scripts/check_targets.tcl 2>&1 | tee $checks/targets.log \

@@ -4,18 +4,24 @@
 #
 # openroad -exit scripts/check_targets.tcl, driven by check_targets.sh
 # (make targets).  Reads both levels' databases, the clock arrival reports
-# of check_clocks.tcl and signoff's report.json of each level.
+# of check_clocks.tcl and signoff's report.json of each level.  The spare
+# cells are compared with each level's placed database, and in the second
+# bin with the base databases too.
 
 package require json
 
-set top_odb       $::env(TOP_ODB)
-set link_odb      $::env(LINK_ODB)
-set checks_dir    $::env(CHECKS_DIR)
-set signoff_dir   $::env(SIGNOFF_DIR)
-set stage         $::env(CHECK_STAGE)
-set period_ps     $::env(CLOCK_PERIOD_PS)
-set suffix        [expr {[info exists ::env(CHECK_SUFFIX)] ? $::env(CHECK_SUFFIX) : ""}]
-set selected      [expr {[info exists ::env(CHECK_TARGETS)] ? $::env(CHECK_TARGETS) : ""}]
+set top_odb         $::env(TOP_ODB)
+set link_odb        $::env(LINK_ODB)
+set top_base_odb    $::env(TOP_BASE_ODB)
+set link_base_odb   $::env(LINK_BASE_ODB)
+set top_placed_odb  $::env(TOP_PLACED_ODB)
+set link_placed_odb $::env(LINK_PLACED_ODB)
+set checks_dir      $::env(CHECKS_DIR)
+set signoff_dir     $::env(SIGNOFF_DIR)
+set stage           $::env(CHECK_STAGE)
+set period_ps       $::env(CLOCK_PERIOD_PS)
+set suffix          [expr {[info exists ::env(CHECK_SUFFIX)] ? $::env(CHECK_SUFFIX) : ""}]
+set selected        [expr {[info exists ::env(CHECK_TARGETS)] ? $::env(CHECK_TARGETS) : ""}]
 
 # Limits
 set slvt_share_max     25.0
@@ -23,6 +29,9 @@ set credit_cycles_max  5
 set srams_expected     {gyre_ltx {fakeram_256x64 4 gyre_link 4} gyre_link {fakeregfile_128x64 4 fakeram_256x128 2 fakeram7_256x32 1}}
 set srams_total        32
 set ir_drop_total_max  3.0
+set spare_share_min    1.0
+set spare_reach_max    30.0
+set spare_clock_port   clk
 
 # The specification states no skew limit across the levels.  The window is
 # the one that signoff applies to registers at ports on this kit, 5% of the
@@ -182,16 +191,22 @@ proc figure {report name file} {
 # Databases
 # ============================================================================
 
-# Each level's database is read when a target first needs it
+# Each database is read once, when a target first needs it
 set blocks {}
 set odb_files [dict create gyre_ltx $top_odb gyre_link $link_odb]
+set placed_odb_files [dict create gyre_ltx $top_placed_odb gyre_link $link_placed_odb]
+
+proc read_block {file} {
+  global blocks
+  set key [file normalize $file]
+  if {![dict exists $blocks $key]} {
+    dict set blocks $key [open_block $file]
+  }
+  return [dict get $blocks $key]
+}
 
 proc need_block {design} {
-  global blocks odb_files
-  if {![dict exists $blocks $design]} {
-    dict set blocks $design [open_block [dict get $odb_files $design]]
-  }
-  return [dict get $blocks $design]
+  return [read_block [dict get $::odb_files $design]]
 }
 
 # ============================================================================
@@ -403,6 +418,305 @@ run_check ir_drop_total {
   result ir_drop_total [expr {$total <= $ir_drop_total_max}] \
     [format "%.2f%% + %.2f%% = %.2f%% of the supply, partition and top (at most %.1f%%)" \
       [dict get $drops gyre_link] [dict get $drops gyre_ltx] $total $ir_drop_total_max]
+}
+
+# ============================================================================
+# Spare cells per level
+# ============================================================================
+
+source flow/scripts/spare_recipe.tcl
+
+# Recipe pins by role: each pin with the tie net (hi or lo) that it must be on
+set spare_pins [dict create]
+foreach {role master pins} [concat $::spare_gates $::spare_flops $::spare_unclocked] {
+  dict set spare_pins $role $pins
+}
+foreach {role master pin tie} $::spare_ties {
+  dict set spare_pins $role [list $pin $tie]
+}
+
+# Whether a net is the clock port's net or a tree net below it, through
+# buffers and inverters
+proc on_clock_tree {net port} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc first_problems {problems} {
+  set text [join [lrange $problems 0 7] "; "]
+  if {[llength $problems] > 8} {
+    append text " and [expr {[llength $problems] - 8}] more"
+  }
+  return $text
+}
+
+# Master by spare instance
+proc spare_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+proc some_names {names} {
+  set text [join [lrange [lsort -dictionary $names] 0 3] ", "]
+  if {[llength $names] > 4} {
+    append text " and [expr {[llength $names] - 4}] more"
+  }
+  return $text
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach design {gyre_link gyre_ltx} {
+  run_check spares_$design {
+    set block [need_block $design]
+    set dbu [$block getDbUnitsPerMicron]
+    set problems {}
+    set cells 0
+    set logic_cells {}
+    set members [dict create]
+    set points [dict create]
+    set types [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set name [$inst getName]
+      if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        incr cells
+      }
+      if {[is_logic_cell $inst]} {
+        lappend logic_cells $name {*}[centre $inst]
+        continue
+      }
+      if {![string match spare_* $name]} {
+        continue
+      }
+      set parts [spare_name_parts $name]
+      if {![llength $parts]} {
+        lappend problems "$name is not named as a spare of a cluster"
+        continue
+      }
+      lassign $parts cluster role
+      dict set members $cluster $role $inst
+      dict lappend points $cluster [centre $inst]
+      dict incr types [$master getName]
+    }
+    if {![dict size $members]} {
+      error "no spare cells"
+    }
+    if {![llength $logic_cells]} {
+      error "no logic cells"
+    }
+
+    # Same spare cells as the placement stage made them, by name and master.
+    # Later stages legalize them, so positions are not compared.
+    set placed_file [dict get $placed_odb_files $design]
+    set placed [spare_masters [read_block $placed_file]]
+    if {![dict size $placed]} {
+      error "no spare cells in $placed_file"
+    }
+    set checked [spare_masters $block]
+    set missing {}
+    set changed {}
+    dict for {name master_name} $placed {
+      if {![dict exists $checked $name]} {
+        lappend missing $name
+      } elseif {[dict get $checked $name] ne $master_name} {
+        lappend changed "$name now [dict get $checked $name]"
+      }
+    }
+    set added {}
+    foreach name [dict keys $checked] {
+      if {![dict exists $placed $name]} {
+        lappend added $name
+      }
+    }
+    if {[llength $missing]} {
+      lappend problems "[llength $missing] placed spare cells are missing: [some_names $missing]"
+    }
+    if {[llength $added]} {
+      lappend problems "[llength $added] spare cells are not in $placed_file: [some_names $added]"
+    }
+    if {[llength $changed]} {
+      lappend problems "[llength $changed] spare cells changed master since placement: [some_names $changed]"
+    }
+    set alike [expr {[dict size $placed] - [llength $missing] - [llength $changed]}]
+
+    # Clusters are numbered from 00 without gaps
+    set numbers [lsort -integer [lmap cluster [dict keys $members] {scan $cluster %d}]]
+    for {set number 0} {$number <= [lindex $numbers end]} {incr number} {
+      if {$number ni $numbers} {
+        lappend problems [format "cluster %02d is missing" $number]
+      }
+    }
+
+    # Every cluster holds exactly the recipe's roles, wired as the recipe says
+    set flop_roles [lmap {role master pins} $::spare_flops {set role}]
+    set clocked_clusters 0
+    dict for {cluster roles} $members {
+      set clocked 0
+      foreach role $flop_roles {
+        if {[dict exists $roles $role]} {
+          set clocked 1
+        }
+      }
+      incr clocked_clusters $clocked
+      set expected [spare_roles $clocked]
+      foreach {role master_name} $expected {
+        if {![dict exists $roles $role]} {
+          lappend problems "spare_c${cluster}_$role is missing"
+        } elseif {[[[dict get $roles $role] getMaster] getName] ne $master_name} {
+          lappend problems "spare_c${cluster}_$role is not a $master_name"
+        }
+      }
+      dict for {role inst} $roles {
+        if {![dict exists $expected $role]} {
+          lappend problems "spare_c${cluster}_$role is not a role of [expr {$clocked ? "a clocked" : "an unclocked"}] cluster"
+          continue
+        }
+        set name [$inst getName]
+        set pins [dict get $spare_pins $role]
+        set flop [string match SDF* [[$inst getMaster] getName]]
+        if {!$flop && ![$inst isDoNotTouch]} {
+          lappend problems "$name is not dont_touch"
+        }
+        foreach iterm [$inst getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          set net [$iterm getNet]
+          set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+          if {[dict exists $pins $pin]} {
+            if {$net_name ne "spare_c${cluster}_[dict get $pins $pin]"} {
+              lappend problems "$name/$pin is on $net_name, not spare_c${cluster}_[dict get $pins $pin]"
+            }
+          } elseif {$flop && $pin eq "CLK"} {
+            if {![on_clock_tree $net $spare_clock_port]} {
+              lappend problems "$name/CLK is on $net_name, not on the $spare_clock_port tree"
+            }
+          } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            lappend problems "$name/$pin drives $net_name"
+          } elseif {[$iterm isInputSignal]} {
+            lappend problems "$name/$pin is an input outside the recipe"
+          }
+        }
+      }
+
+      # Tie nets carry their own cluster's pins only
+      foreach tie {hi lo} {
+        set net [$block findNet spare_c${cluster}_$tie]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {![string match spare_c${cluster}_* [[$iterm getInst] getName]]} {
+            lappend problems "spare_c${cluster}_$tie reaches [$iterm getName /]"
+          }
+        }
+      }
+    }
+
+    set spares [tcl::mathop::+ {*}[dict values $types]]
+    set share [expr {100.0 * $spares / $cells}]
+    if {$share < $spare_share_min} {
+      lappend problems [format "%.2f%% spare cells, fewer than %.1f%%" $share $spare_share_min]
+    }
+    lassign [farthest_from_spares $logic_cells $points [expr {10 * $dbu}]] worst worst_name
+    set reach [expr {double($worst) / $dbu}]
+    if {$reach > $spare_reach_max} {
+      lappend problems [format "%s lies %.1f um from the nearest spare, beyond %.1f um" $worst_name $reach $spare_reach_max]
+    }
+
+    set type_text [join [lmap type [lsort [dict keys $types]] {list $type [dict get $types $type]}] ", "]
+    set figures [format "%d spare cells in %d clusters (%d with flip-flops), %d of %d placed ones alike by name and master, %.2f%% of %d cells (at least %.1f%%), farthest logic cell %s at %.1f um (at most %.1f um); %s" \
+      $spares [dict size $members] $clocked_clusters $alike [dict size $placed] $share $cells $spare_share_min $worst_name $reach $spare_reach_max $type_text]
+    if {[llength $problems]} {
+      set figures "[first_problems $problems]; $figures"
+    }
+    result spares_$design [expr {![llength $problems]}] $figures
+  }
+}
+
+# ============================================================================
+# Spare cells unchanged by the ECO rounds
+# ============================================================================
+
+# Master, origin, orientation and the net of every pin, by spare instance
+proc spare_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $state
+}
+
+if {$suffix eq "_eco"} {
+  set base_odb_files [dict create gyre_ltx $top_base_odb gyre_link $link_base_odb]
+  foreach design {gyre_link gyre_ltx} {
+    run_check spares_frozen_$design {
+      set base [spare_state [read_block [dict get $base_odb_files $design]]]
+      set eco [spare_state [need_block $design]]
+      if {![dict size $base]} {
+        error "no spare cells in [dict get $base_odb_files $design]"
+      }
+      set problems {}
+      dict for {name before} $base {
+        if {![dict exists $eco $name]} {
+          lappend problems "$name is missing"
+          continue
+        }
+        set after [dict get $eco $name]
+        foreach field {master origin orientation} before_value [lrange $before 0 2] after_value [lrange $after 0 2] {
+          if {$before_value ne $after_value} {
+            lappend problems "$name $field $before_value, now $after_value"
+          }
+        }
+        set after_pins [lindex $after 3]
+        dict for {pin net} [lindex $before 3] {
+          set now [expr {[dict exists $after_pins $pin] ? [dict get $after_pins $pin] : "-"}]
+          if {$now ne $net} {
+            lappend problems "$name/$pin on $net, now $now"
+          }
+        }
+      }
+      foreach name [dict keys $eco] {
+        if {![dict exists $base $name]} {
+          lappend problems "$name is not in the base"
+        }
+      }
+      result spares_frozen_$design [expr {![llength $problems]}] \
+        [expr {[llength $problems] ? [first_problems $problems] : \
+          "[dict size $base] spare cells alike in the base and second bin databases: master, origin, orientation, pin nets"}]
+    }
+  }
 }
 
 # ============================================================================

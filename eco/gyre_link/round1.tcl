@@ -1,10 +1,11 @@
 # ============================================================================
-# round1.tcl  Setup margin on the acknowledgment window compare
+# round1.tcl  Setup repair of what misses 941.2 ps
 # ============================================================================
 
-# At 941.2 ps every endpoint within 40 ps of failing at SS starts at
-# u_reverse_input.ack_seq[4], whose x1 flop drives 14 loads at 163 ps of
-# slew, and runs through two nets of 16 and 22 loads (AO21x2, BUFx2) into
-# u_window.replay_pointer and u_window.oldest.  The flop is held with the
-# clock tree, so its loads are buffered and the gates on the path resized.
-repair_timing -setup -setup_margin 25 -repair_tns 0 -max_passes 20 -verbose
+# The base with spare cells meets 941.2 ps in sign-off as it stands (setup
+# +20.0 ps, hold +7.3 ps).  Its worst paths are the cfg_ inputs into
+# u_registers, each through up to three hold cells.  A round with 25 ps of
+# setup margin resized those cells and took the paths to -10.4 ps of hold
+# at FF in sign-off, which this session of both corners read as +8.4 ps,
+# so the round repairs only what misses.
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -verbose

@@ -43,6 +43,18 @@ SCAN_BITS        = 0 1 2 3
 SCAN_ENABLE_PORT = scan_en
 SCAN_EXCLUDE     =
 
+# Spare cells
+# Clusters of twelve spare cells (flow/scripts/spare_recipe.tcl) for
+# metal-only changes, within 30 um of every logic cell, at least 1% of the
+# level's cells (about 13,700 after the post-route stage), with extra
+# clusters at the link state, credit and replay control: pattern and
+# number of extra clusters in pairs.
+SPARE_REACH_UM   = 30
+SPARE_PITCH_UM   = 27
+SPARE_CELLS_MIN  = 144
+SPARE_CONTROL    = u_control.* 1 u_credit.* 1 u_window.* 2
+SPARE_CLOCK_PORT = clk
+
 # Clock tree
 # A BUFx12 tree in the flops' Vt.  The SRAM clock pins are hung on the
 # register tree after it is built.

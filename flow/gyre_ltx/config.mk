@@ -44,5 +44,25 @@ SCAN_EXCLUDE     = u_clocking.u_core_reset_sync.* u_clocking.u_axi_reset_sync.*
 # Flops behind the axi_clk gate lead their chain, then one lockup latch
 SCAN_DOMAIN_GATES = u_clocking.u_axi_clock_gate.*
 
+# Spare cells
+# Clusters of twelve spare cells (flow/scripts/spare_recipe.tcl) for
+# metal-only changes, within 30 um of every logic cell of the top's own,
+# at least 1% of them (about 61,500 after the post-route stage), with extra
+# clusters at the allocator, the flowset pick and the register block:
+# pattern and number of extra clusters in pairs.  The rows below the
+# partitions (south margin 5.4 um) carry no clock, so their clusters have
+# gates only.
+SPARE_REACH_UM           = 30
+SPARE_PITCH_UM           = 27
+SPARE_CELLS_MIN          = 636
+SPARE_CONTROL            = u_datapath.u_alloc.* 3 u_datapath.u_pick.* 2 u_regs.* 2
+SPARE_UNCLOCKED_BELOW_UM = 5.4
+SPARE_CLOCK_PORT         = clk
+
+# The SRAM clock buffers and their repeaters go in after placement along
+# the north edge, where the lattice's last row lay 27 um inside, and one of
+# them came 39 um from a spare.  The lattice reaches a pitch past the core.
+export SPARE_LATTICE_MARGIN_UM = 27
+
 # Own floorplan check of the top
 CHECK_SCRIPT = scripts/check_floorplan_top.tcl

@@ -12,7 +12,11 @@ estimate_parasitics -placement
 
 # Slew, capacitance and fanout
 repair_design
+
+# Spare clusters, legalized below with every other cell
+source $::env(SCRIPTS_DIR)/spares.tcl
 global_connect
+spare_hold
 
 # Legal placement
 # The partial blockages beside the SRAM pins only steer global placement.
@@ -25,6 +29,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+spare_report
 
 report_cells place
 report_design_area

@@ -332,18 +332,45 @@ if {[info exists ::env(ECO_REPAIR)]} {
   } else {
     read_spef $::env(ECO_SPEF)
   }
-  report_corner_timing eco_before
-
-  # Snapshot of every instance and net
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  # A session of one corner has no scene of that corner's name
+  if {[llength $corners] > 1} {
+    report_corner_timing eco_before
   }
-  set net_before [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set net_before [$net getName] [net_pins $net]
+
+  # Snapshot of every instance and net of the routed database.  A session
+  # that goes on from an earlier one's unrouted result reads that
+  # session's snapshot.
+  set block [ord::get_db_block]
+  set route_now [expr {![info exists ::env(ECO_UNROUTED)]}]
+  if {[info exists ::env(ECO_SNAPSHOT_IN)]} {
+    set channel [open $::env(ECO_SNAPSHOT_IN)]
+    lassign [read $channel] before net_before
+    close $channel
+  } else {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    set net_before [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set net_before [$net getName] [net_pins $net]
+      }
+    }
+  }
+
+  # Cells that an earlier session added, moved or gave another outline
+  set earlier_moved [dict create]
+  if {[info exists ::env(ECO_SNAPSHOT_IN)]} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$location eq [$inst getLocation] && [keeps_footprint $master [[$inst getMaster] getName]]} {
+          continue
+        }
+      }
+      dict set earlier_moved $name 1
     }
   }
 
@@ -352,6 +379,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
     -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   remove_fillers
   global_route -start_incremental
+
   set_wires_aside $block
   if {$electrical} {
     if {[llength [info procs level_eco_repair]]} {
@@ -372,7 +400,9 @@ if {[info exists ::env(ECO_REPAIR)]} {
   # the touched nets, so it is 2 ps rather than the stages' margin
   if {$hold < 0} {
     free_hold_cells
+    set cells_before [llength [$block getInsts]]
     repair_timing -hold -hold_margin 2 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers added at [join $corners { and }]"
   }
 
   # Legalize only the new and the resized cells; the others stay locked
@@ -390,6 +420,62 @@ if {[info exists ::env(ECO_REPAIR)]} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # Unrouted result for the next session, with the snapshot of the routed
+  # database that it started from
+  if {!$route_now} {
+    reattach_wires $block
+    set channel [open $::env(ECO_SNAPSHOT_OUT) w]
+    puts $channel [list $before $net_before]
+    close $channel
+    write_stage $::env(ECO_OUTPUT)
+    exit
+  }
+
+  # The global router routes only the nets that it saw change in this
+  # session; a net that an earlier session added or changed, kept as it
+  # was, got no route (net3933 of a trial on the partition).  Such nets
+  # are made again here, with the same name and pins.
+  if {[info exists ::env(ECO_SNAPSHOT_IN)]} {
+    set remade 0
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+      }
+      set changed [expr {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]}]
+      if {!$changed} {
+        foreach iterm [$net getITerms] {
+          set inst_name [[$iterm getInst] getName]
+          if {[dict exists $earlier_moved $inst_name]} {
+            set changed 1
+            break
+          }
+        }
+      }
+      if {!$changed} {
+        continue
+      }
+      set iterms [$net getITerms]
+      set bterms [$net getBTerms]
+      foreach iterm $iterms {
+        $iterm disconnect
+      }
+      foreach bterm $bterms {
+        $bterm disconnect
+      }
+      odb::dbNet_destroy $net
+      set net [odb::dbNet_create $block $name]
+      foreach iterm $iterms {
+        $iterm connect $net
+      }
+      foreach bterm $bterms {
+        $bterm connect $net
+      }
+      incr remade
+    }
+    puts "eco: $remade changed nets made again for the global route"
+  }
 
   # Wires of every net whose pins changed or moved are rerouted; a flavour
   # swap keeps its wires
@@ -522,33 +608,30 @@ proc judge {source spef} {
   return $judged
 }
 
-# Setup and electrical repair run in a session of both corners, with hold
-# in the same session, since each pass routes the level again (1 h 41 min
-# on top_route_4).  With both corners loaded the axi_clk checks can read
-# too pessimistic (above; 261 needless hold buffers on top_route_2, where
-# top_route_4's read FF hold 0.4 ps below the fast corner alone), so a pass
-# with only hold to repair runs in a session of the corner that misses
-# alone.
+# Setup and electrical repair run in a session of both corners.  Hold is
+# repaired in a session of each corner that misses it alone, since with
+# both corners loaded the axi_clk checks read too pessimistic (above; 261
+# needless hold buffers on top_route_2).  The sessions of one pass hand on
+# an unrouted database, and only the last routes, because each detailed
+# route of the top takes about an hour.
 set source 6_2_route.odb
 set spef $::env(ECO_SPEF)
 for {set pass 1} {1} {incr pass} {
   set judged [judge $source $spef]
   set setup 1e9
   set electrical 0
-  set hold_corner ""
-  set hold 0.0
+  set hold_misses {}
   dict for {name result} $judged {
     lassign $result corner_setup corner_hold corner_electrical
     set setup [expr {min($setup, $corner_setup)}]
     incr electrical $corner_electrical
-    if {$corner_hold < $hold} {
-      set hold $corner_hold
-      set hold_corner $name
+    if {$corner_hold < 0} {
+      lappend hold_misses $name $corner_hold
     }
     puts [format "eco: %s at %s alone, setup %.1f ps, hold %.1f ps, %d electrical violations" \
       $source $name $corner_setup $corner_hold $corner_electrical]
   }
-  if {$setup >= 0 && $hold >= 0 && !$electrical} {
+  if {$setup >= 0 && ![llength $hold_misses] && !$electrical} {
     puts "eco: nothing left to repair, $source passes as it is"
     break
   }
@@ -556,16 +639,41 @@ for {set pass 1} {1} {incr pass} {
     puts "eco: violations remain after three passes, $source passes as it is"
     break
   }
-  set output 6_3_eco_pass$pass.odb
-  file delete -force $build_dir/reports/eco_unchanged
+
+  # Sessions of the pass: settings and what each repairs
+  set sessions {}
   if {$setup < 0 || $electrical} {
-    puts "eco: pass $pass repairs setup, electrical violations and hold at both corners"
-    run_session [list ECO_REPAIR=[list $setup $hold $electrical] ECO_SOURCE=$source ECO_SPEF=$spef \
-      ECO_OUTPUT=$output]
-  } else {
-    puts "eco: pass $pass repairs hold at $hold_corner alone"
-    run_session [list ECO_REPAIR=[list 0.0 $hold 0] ECO_SOURCE=$source ECO_SPEF=$spef \
-      ECO_OUTPUT=$output VIEW_CORNER=$hold_corner FLOW_CORNERS=]
+    lappend sessions [list [list ECO_REPAIR=[list $setup 0.0 $electrical]] \
+      "setup and electrical violations at both corners"]
+  }
+  foreach {name corner_hold} $hold_misses {
+    lappend sessions [list [list ECO_REPAIR=[list 0.0 $corner_hold 0] VIEW_CORNER=$name FLOW_CORNERS=] \
+      "hold at $name alone"]
+  }
+  set output 6_3_eco_pass$pass.odb
+  set session_source $source
+  set snapshot ""
+  set last [expr {[llength $sessions] - 1}]
+  file delete -force $build_dir/reports/eco_unchanged
+  for {set index 0} {$index <= $last} {incr index} {
+    lassign [lindex $sessions $index] settings text
+    lappend settings ECO_SOURCE=$session_source ECO_SPEF=$spef
+    if {$snapshot ne ""} {
+      lappend settings ECO_SNAPSHOT_IN=$snapshot
+    }
+    if {$index < $last} {
+      set snapshot $build_dir/reports/eco_pass${pass}_snapshot_$index.tcl
+      set session_output 6_3_eco_pass${pass}_unrouted_$index.odb
+      lappend settings ECO_UNROUTED=1 ECO_SNAPSHOT_OUT=$snapshot ECO_OUTPUT=$session_output
+      puts "eco: pass $pass repairs $text, unrouted"
+    } else {
+      lappend settings ECO_OUTPUT=$output
+      puts "eco: pass $pass repairs $text and routes"
+    }
+    run_session $settings
+    if {$index < $last} {
+      set session_source $session_output
+    }
   }
   if {[file exists $build_dir/reports/eco_unchanged]} {
     puts "eco: pass $pass changed nothing, $source passes as it is"

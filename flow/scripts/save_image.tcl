@@ -24,5 +24,17 @@ gui::show {
   foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
     gui::set_display_controls "Layers/$layer" visible false
   }
-  save_image -resolution $::resolution $::env(IMAGE_FILE)
+
+  # Spare clusters over the placement, with IMAGE_SPARES set
+  if {[info exists ::env(IMAGE_SPARES)]} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    select -type Inst -name spare_* -highlight 0
+  }
+  # IMAGE_AREA (x0 y0 x1 y1 in um) draws a part of the level only
+  if {[info exists ::env(IMAGE_AREA)]} {
+    save_image -resolution $::resolution -area $::env(IMAGE_AREA) $::env(IMAGE_FILE)
+  } else {
+    save_image -resolution $::resolution $::env(IMAGE_FILE)
+  }
 } false
