@@ -80,9 +80,12 @@ session of both corners. Sign-off of that result failed::
     SIGNOFF FAIL gyre_link_eco (not signed off): 28 passed; failed: slack; ...
 
 The round was reworked to repair only what misses 941.2 ps (setup margin
-0), and touched nothing::
+0), and touched nothing. Its result then passed sign-off
+(``signoff run signoff/gyre_link_eco.toml -j 4 --record``)::
 
     round1: 0 instances touched, 0 nets rerouted
+    figures: ... power_mw=64.381 period_ns=0.9412 setup_slack_ns=0.019979 hold_slack_ns=0.007299 ... eco_touched_pct=0
+    SIGNOFF PASS gyre_link_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 5 Figures
 =========
@@ -96,13 +99,15 @@ Figure                                  Release 1.0          spares_1
 ======================================  ===================  ===================
 Setup at 980 ps, SS                     +66.2 ps             +33.6 ps
 Hold, FF                                +5.6 ps              +7.3 ps
-Setup at 941.2 ps, SS (second bin)      +29.9 ps             +20.0 ps (base)
+Setup at 941.2 ps, SS (second bin)      +29.9 ps             +20.0 ps
+Hold at 941.2 ps, FF (second bin)       +5.6 ps              +7.3 ps
 Hold buffers, tree / global route /     not recorded         2,389 / 63 / 0
 post-route
 Hold cells in the routed database       not recorded         2,432
 Cells (no taps or fill)                 13,472 (targets)     14,077
 Spare cells                             none                 192 in 16 clusters
 Power                                   62.74 mW             62.85 mW
+Power, second bin                       64.26 mW             64.38 mW
 Static IR drop, worst rail              0.47%                0.53%
 Instances touched by ECO                0                    0
 ======================================  ===================  ===================
@@ -112,6 +117,7 @@ Instances touched by ECO                0                    0
 
 The post-route stage of this run ran at the first state of this change's
 ``flow/scripts/eco.tcl``; its later fixes touch only the repair sessions,
-which the partition did not need. The second bin's sign-off of the
-reworked round is in section 7 once it has run. The release run of version
-1.1 has not run.
+which the partition did not need. The sign-offs ran with ``--record`` and
+so compared no figures with recorded rows, and no ``--release`` run was
+made. The own scripts and flat timing, which need the top, had not run
+when this record was written. The release run of version 1.1 has not run.

@@ -68,6 +68,11 @@ signoff_4 (routed)            gyre_ltx    route      -25.1       n/a         -6.
 signoff_4 (post-route)        gyre_ltx    route      +7.3        n/a         +1.8    0         0       96,097 die
 signoff_4                     gyre_ltx    sign-off   +7.3        0           +7.0    0         0       96,097 die
 signoff_4 ECO (941.2 ps)      gyre_ltx    sign-off   +3.7        0           +7.6    0         0       96,097 die
+spares_1                      gyre_link   sign-off   +33.6       0           +7.3    0         0       11,268 die
+spares_1 (941.2 ps)           gyre_link   sign-off   +20.0       0           +7.3    0         0       11,268 die
+spares_1                      gyre_ltx    groute     -29.1       -64.7       -34.5   0         n/r     96,097 die
+spares_1 (routed)             gyre_ltx    route      -35.7       n/a         -19.2   0         0       96,097 die
+spares_1 (post-route)         gyre_ltx    route      +6.8        n/a         +2.6    0         0       96,097 die
 ============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and
@@ -126,3 +131,8 @@ after rounds 1 to 5. A second ``make signoff`` in the same folder, with
 every stage up to date, gave the same sign-off figures on all four
 configurations (runs/signoff_4.rst, section 7), so it has no rows of its
 own.
+The spares_1 rows come from the development run of release 1.1, which
+adds spare cells to both levels (runs/link_spares.rst and
+runs/top_spares.rst); the partition's rows are its sign-off in both bins,
+and the top's its global route and the post-route stage's judging
+sessions on the routed database and after its one pass.

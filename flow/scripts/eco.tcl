@@ -99,6 +99,92 @@ proc reattach_wires {block} {
   set ::eco_wires [dict create]
 }
 
+# A session's edits against the database that it read: new cells, other
+# masters, places and orientations, and the pins of every changed net
+proc write_journal {block before net_before file} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name]} {
+      lappend cells [list new $name $master $place]
+    } else {
+      lassign [dict get $before $name] old_master old_location
+      if {$old_master ne $master || $old_location ne [$inst getLocation]} {
+        lappend cells [list changed $name $master $place]
+      }
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [net_pins $net]
+    if {![dict exists $net_before $name] || [dict get $net_before $name] ne $pins} {
+      lappend nets [list $name [$net getSigType] $pins]
+    }
+  }
+  set channel [open $file w]
+  puts $channel [list $cells $nets]
+  close $channel
+  puts "eco: [llength $cells] cells and [llength $nets] nets handed on in $file"
+}
+
+proc replay_journal {block file} {
+  set channel [open $file]
+  lassign [read $channel] cells nets
+  close $channel
+  foreach cell $cells {
+    lassign $cell kind name master_name place
+    lassign $place x y orientation
+    set master [[ord::get_db] findMaster $master_name]
+    if {$kind eq "new"} {
+      set inst [odb::dbInst_create $block $master $name]
+    } else {
+      set inst [$block findInst $name]
+      if {[[$inst getMaster] getName] ne $master_name} {
+        $inst swapMaster $master
+      }
+    }
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
+  # Pins leave their old nets first, then join their new ones
+  set wanted [dict create]
+  foreach entry $nets {
+    lassign $entry name type pins
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      $net setSigType $type
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getName /] ni $pins} {
+        $iterm disconnect
+      }
+    }
+    dict set wanted $name $pins
+  }
+  dict for {name pins} $wanted {
+    set net [$block findNet $name]
+    foreach pin $pins {
+      set iterm [iterm_of_pin $block $pin]
+      if {[$iterm getNet] ne $net} {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $net
+      }
+    }
+  }
+  puts "eco: [llength $cells] cells and [llength $nets] nets of the sessions before made again"
+}
+
 # ============================================================================
 # Electrical repair by drive strength
 # ============================================================================
@@ -337,40 +423,17 @@ if {[info exists ::env(ECO_REPAIR)]} {
     report_corner_timing eco_before
   }
 
-  # Snapshot of every instance and net of the routed database.  A session
-  # that goes on from an earlier one's unrouted result reads that
-  # session's snapshot.
+  # Snapshot of every instance and net
   set block [ord::get_db_block]
   set route_now [expr {![info exists ::env(ECO_UNROUTED)]}]
-  if {[info exists ::env(ECO_SNAPSHOT_IN)]} {
-    set channel [open $::env(ECO_SNAPSHOT_IN)]
-    lassign [read $channel] before net_before
-    close $channel
-  } else {
-    set before [dict create]
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-    }
-    set net_before [dict create]
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND}} {
-        dict set net_before [$net getName] [net_pins $net]
-      }
-    }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
-
-  # Cells that an earlier session added, moved or gave another outline
-  set earlier_moved [dict create]
-  if {[info exists ::env(ECO_SNAPSHOT_IN)]} {
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$location eq [$inst getLocation] && [keeps_footprint $master [[$inst getMaster] getName]]} {
-          continue
-        }
-      }
-      dict set earlier_moved $name 1
+  set net_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set net_before [$net getName] [net_pins $net]
     }
   }
 
@@ -381,6 +444,15 @@ if {[info exists ::env(ECO_REPAIR)]} {
   global_route -start_incremental
 
   set_wires_aside $block
+
+  # The edits of the sessions before this one in the pass are made again
+  # here, so that the global router sees them as this session's own.  Their
+  # result written as a database and read back left their new nets
+  # unrouted, and nets made again there ran the top's update into
+  # congestion (GRT-0232).
+  if {[info exists ::env(ECO_JOURNAL_IN)]} {
+    replay_journal $block $::env(ECO_JOURNAL_IN)
+  }
   if {$electrical} {
     if {[llength [info procs level_eco_repair]]} {
       level_eco_repair
@@ -421,60 +493,10 @@ if {[info exists ::env(ECO_REPAIR)]} {
   }
   check_placement -verbose
 
-  # Unrouted result for the next session, with the snapshot of the routed
-  # database that it started from
+  # The edits for the next session of the pass, which routes them
   if {!$route_now} {
-    reattach_wires $block
-    set channel [open $::env(ECO_SNAPSHOT_OUT) w]
-    puts $channel [list $before $net_before]
-    close $channel
-    write_stage $::env(ECO_OUTPUT)
+    write_journal $block $before $net_before $::env(ECO_JOURNAL_OUT)
     exit
-  }
-
-  # The global router routes only the nets that it saw change in this
-  # session; a net that an earlier session added or changed, kept as it
-  # was, got no route (net3933 of a trial on the partition).  Such nets
-  # are made again here, with the same name and pins.
-  if {[info exists ::env(ECO_SNAPSHOT_IN)]} {
-    set remade 0
-    foreach net [$block getNets] {
-      set name [$net getName]
-      if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net isDoNotTouch]} {
-        continue
-      }
-      set changed [expr {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]}]
-      if {!$changed} {
-        foreach iterm [$net getITerms] {
-          set inst_name [[$iterm getInst] getName]
-          if {[dict exists $earlier_moved $inst_name]} {
-            set changed 1
-            break
-          }
-        }
-      }
-      if {!$changed} {
-        continue
-      }
-      set iterms [$net getITerms]
-      set bterms [$net getBTerms]
-      foreach iterm $iterms {
-        $iterm disconnect
-      }
-      foreach bterm $bterms {
-        $bterm disconnect
-      }
-      odb::dbNet_destroy $net
-      set net [odb::dbNet_create $block $name]
-      foreach iterm $iterms {
-        $iterm connect $net
-      }
-      foreach bterm $bterms {
-        $bterm connect $net
-      }
-      incr remade
-    }
-    puts "eco: $remade changed nets made again for the global route"
   }
 
   # Wires of every net whose pins changed or moved are rerouted; a flavour
@@ -611,9 +633,9 @@ proc judge {source spef} {
 # Setup and electrical repair run in a session of both corners.  Hold is
 # repaired in a session of each corner that misses it alone, since with
 # both corners loaded the axi_clk checks read too pessimistic (above; 261
-# needless hold buffers on top_route_2).  The sessions of one pass hand on
-# an unrouted database, and only the last routes, because each detailed
-# route of the top takes about an hour.
+# needless hold buffers on top_route_2).  Each session of a pass reads the
+# routed database and hands its edits on to the next, and only the last
+# routes, because each detailed route of the top takes about an hour.
 set source 6_2_route.odb
 set spef $::env(ECO_SPEF)
 for {set pass 1} {1} {incr pass} {
@@ -651,29 +673,24 @@ for {set pass 1} {1} {incr pass} {
       "hold at $name alone"]
   }
   set output 6_3_eco_pass$pass.odb
-  set session_source $source
-  set snapshot ""
+  set journal ""
   set last [expr {[llength $sessions] - 1}]
   file delete -force $build_dir/reports/eco_unchanged
   for {set index 0} {$index <= $last} {incr index} {
     lassign [lindex $sessions $index] settings text
-    lappend settings ECO_SOURCE=$session_source ECO_SPEF=$spef
-    if {$snapshot ne ""} {
-      lappend settings ECO_SNAPSHOT_IN=$snapshot
+    lappend settings ECO_SOURCE=$source ECO_SPEF=$spef
+    if {$journal ne ""} {
+      lappend settings ECO_JOURNAL_IN=$journal
     }
     if {$index < $last} {
-      set snapshot $build_dir/reports/eco_pass${pass}_snapshot_$index.tcl
-      set session_output 6_3_eco_pass${pass}_unrouted_$index.odb
-      lappend settings ECO_UNROUTED=1 ECO_SNAPSHOT_OUT=$snapshot ECO_OUTPUT=$session_output
-      puts "eco: pass $pass repairs $text, unrouted"
+      set journal $build_dir/reports/eco_pass${pass}_journal_$index.tcl
+      lappend settings ECO_UNROUTED=1 ECO_JOURNAL_OUT=$journal
+      puts "eco: pass $pass repairs $text, and hands its edits on"
     } else {
       lappend settings ECO_OUTPUT=$output
       puts "eco: pass $pass repairs $text and routes"
     }
     run_session $settings
-    if {$index < $last} {
-      set session_source $session_output
-    }
   }
   if {[file exists $build_dir/reports/eco_unchanged]} {
     puts "eco: pass $pass changed nothing, $source passes as it is"

@@ -48,6 +48,27 @@ ran all its sign-offs, own scripts and flat timing without a stop
 (`signoff: 12 passed, 0 failed`), writing `runs/signoff.csv` with
 `--record` for all four configurations (Run signoff_4, section 7).
 
+## Release 1.1, in progress
+
+Release 1.1 adds spare cells for metal-only changes to both levels
+(Gyre-LTX Integration Notes, section 11): clusters of twelve cells created
+after global placement, within 30 um of every logic cell, and the post-route
+stage now repairs hold in a session of each corner that misses it alone.
+Main holds this flow; release 1.0 is rebuilt from its commit `8e721f5`.
+Run spares_1, a development run made stage by stage with the make targets
+of `make signoff`, has so far closed the partition again on the new base in
+both bins (`SIGNOFF PASS gyre_link`, setup +33.6 ps, hold +7.3 ps;
+`SIGNOFF PASS gyre_link_eco`, setup +20.0 ps at 941.2 ps with no instance
+touched; record `runs/link_spares.rst`). The top is placed and routed with
+its spares, and its post-route stage, with hold repaired at FF alone (147
+hold buffers), ends with setup +6.8 ps at SS and hold +2.6 ps at FF in its
+judging sessions (record `runs/top_spares.rst`). The top's sign-off, its
+ECO rounds, the own scripts, flat timing and the release run of version 1.1
+have not run to their end. `runs/signoff.csv` holds run spares_1's rows for
+`gyre_link` and `gyre_link_eco` and release 1.0's for the top, so the top's
+rows are renewed by the next `--record` run. Until release 1.1 is made, the
+figures below are release 1.0's.
+
 ## Targets and results
 
 The figures come from the runs named in the last column, recorded in `runs/`,
@@ -138,7 +159,9 @@ content of its inputs changes), `make link-handoff` and `make top-handoff`
 (routed database, GDS and views), `make link-eco-rounds`,
 `make link-eco-final` and `make link-eco-handoff` (timing ECO rounds to
 941.2 ps on the signed-off database, its result in `build/gyre_link_eco`
-and its views; `top-eco-*` likewise for the top), `make model` (protocol models, outside CI).
+and its views; `top-eco-*` likewise for the top), `make model` (protocol models, outside CI),
+and `IMAGE_SPARES=1 make link-image IMAGE_SOURCE=4_place.odb` (the spare
+clusters over the placement; `IMAGE_AREA` draws part of a level).
 
 ## Status
 
@@ -205,11 +228,9 @@ signoff_4, section 7).
 
 Open, as listed in `signoff/pending` and in `runs/`:
 
-- The post-route stage repairs hold in a session of both corners, which
-  reads axi_clk and some scan inputs too pessimistic (`flow_eco_hold`).
-  In run signoff_2 its first pass added 59 hold buffers against a judged
-  miss of -6.4 ps at FF, read as -43.1 ps in its session of both corners;
-  how many of them the fast corner alone needed was not looked into.
+- Release 1.1 (section above): the top's post-route stage, sign-off and
+  second bin on the base with spare cells, the own scripts and flat timing
+  of both bins, and the release run from an empty build folder.
 - Mutants #98 of the top (link fields loaded while `lnk_valid` is low) and
   #28 of the partition (`cfg_rdata` driven while `cfg_ack` is low) survive.
   Each changes an output only in cycles in which the Gyre-LTX Interface and
