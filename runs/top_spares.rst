@@ -131,3 +131,17 @@ corners, for a judged miss of -6.4 ps, so the two counts answer different
 misses. Sign-off's slack check had read hold +3.2 ps at FF on the routed
 database, where the flow's FF session read -19.2 ps; the difference was
 not looked into.
+
+6 Sign-off of the first bin
+===========================
+
+Final and views took 156 s and 459 s; the top then holds 62,477 cells
+(9.2% SLVT). ``signoff run signoff/gyre_ltx.toml -j 12 --record`` started
+on the final database at 07:25. When this record was written, every check
+that had ended had passed, among them slack (42 of 42 items, setup and
+hold at every mode and corner), corners, electrical, parasitics, ir, drc,
+lvs, power, grid, macros, equiv, gatesim, bench, mutants and coverage; the
+clocks check was still running, so the run had no verdict and had written
+no rows to ``runs/signoff.csv``. The figures of that run, the ECO rounds on
+this base, the own scripts, flat timing and the release run are not in
+this record.

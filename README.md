@@ -62,9 +62,10 @@ both bins (`SIGNOFF PASS gyre_link`, setup +33.6 ps, hold +7.3 ps;
 touched; record `runs/link_spares.rst`). The top is placed and routed with
 its spares, and its post-route stage, with hold repaired at FF alone (147
 hold buffers), ends with setup +6.8 ps at SS and hold +2.6 ps at FF in its
-judging sessions (record `runs/top_spares.rst`). The top's sign-off, its
-ECO rounds, the own scripts, flat timing and the release run of version 1.1
-have not run to their end. `runs/signoff.csv` holds run spares_1's rows for
+judging sessions (record `runs/top_spares.rst`). The top's sign-off on that
+database had passed every check that had ended (slack among them) while
+its clocks check still ran, and has no verdict here. Its ECO rounds, the
+own scripts, flat timing and the release run of version 1.1 have not run. `runs/signoff.csv` holds run spares_1's rows for
 `gyre_link` and `gyre_link_eco` and release 1.0's for the top, so the top's
 rows are renewed by the next `--record` run. Until release 1.1 is made, the
 figures below are release 1.0's.
