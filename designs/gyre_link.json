@@ -71,7 +71,8 @@
       "+test=axi_reset +seed=8",
       "+test=reset_min +seed=9",
       "+test=regs +seed=10",
-      "+test=protocol +seed=11"
+      "+test=protocol +seed=11",
+      "+test=mends +seed=13"
     ],
     "instance": "dut.u_link0"
   },

@@ -47,12 +47,13 @@ The cases, their fixes and the runs that cover them are listed below.
      - high
      - One joint pick for the four ports per cycle on usable credit (limited
        by egress space, zero while paused, less grants not yet seen), in a
-       rotation. A refused unordered head leaves that link out. A refused
-       ordered head stays on its link, because its bucket already names it.
-       Credit counts only up to the head's length, and among links that
-       can take the whole packet the port's current link comes first, since
-       it frees up in the same cycle as the port (Gyre-LTX Specification,
-       section 2.1.4).
+       rotation. A refused head leaves that link out. A refused ordered
+       head picks again only when its flow holds nothing on its link, and
+       its bucket then takes the new link. Credit counts only up to the
+       head's length, and among links that can take the whole packet one
+       that no other port uses comes first, then the port's current link,
+       since it frees up in the same cycle as the port (Gyre-LTX
+       Specification, section 2.1.4).
      - bench run workload (unordered part), flowset pipeline model
    * - R3
      - The round robin saw only requests that fit, so a stream of 2-flit

@@ -48,14 +48,14 @@ inside the block. Each must be held low for at least 8 ``clk`` cycles, with
 At power-up both resets are asserted. ``axi_rst_n`` is released first, and
 ``HASH_SEED``, ``ORDERED_VL`` and ``IDLE_GAP`` are written while ``rst_n`` is
 still held, because the core copies them only while it is in reset.
-``rst_n`` is then released. The ingress ports and the links come up 256
-cycles later, when the flowset tables are cleared. Later, either reset may be
-applied alone and in any order. The effect of each is given in the Gyre-LTX
-Interface and Register Guide, section 6.2.
+``rst_n`` is then released, and the ingress ports and the links come up once
+the flowset tables are cleared. Later, either reset may be applied alone and
+in any order. The effect of each, and the edges at which the ports come up,
+are given in the Gyre-LTX Interface and Register Guide, section 6.2.
 
 The link round trip, from ``lnkk_active`` at the pin to the partner's last
 response at the ``revk_`` pins, must be shorter than 256 cycles, because
-``lnkk_active`` stays low for 256 cycles after every fall and stale credits
+``lnkk_active`` stays low for 257 cycles after every fall and stale credits
 must arrive within that time.
 
 4 Port Budgets
@@ -187,24 +187,24 @@ clock tree do not change, so the LEF views of both bins are the same. The
 GDS, netlist, Liberty and SPEF views differ.
 
 The partition's second-bin constraints are copies of the first bin's at
-941.2 ps. At each partition port the budget outside is the larger of the
-specification's share (Gyre-LTX Specification, section 7.4) and the first
-bin's, listed below. The top's budgets are the specification's shares in
-both bins, so its second-bin functional constraints read the first bin's
-at 941.2 ps, and its shift constraints are the first bin's.
+941.2 ps, so its budgets are the same shares of the period in both bins
+(Gyre-LTX Specification, section 7.4), and only the period differs. They are
+listed below. The top's budgets are the specification's shares in both bins,
+so its second-bin functional constraints read the first bin's at 941.2 ps,
+and its shift constraints are the first bin's.
 
-========================================  ==========  ===========
-Partition ports                           First bin   Second bin
-========================================  ==========  ===========
-``xb_`` inputs                            40%         50%
-``cr_`` outputs                           65%         65%
-``cfg_`` inputs and outputs               50%         65%
-``rst_sync_n``                            50%         65%
-``lnk_`` outputs                          44%         44%
-``rev_`` inputs                           39.5%       39.5%
-``scan_``, ``scan_en``, ``test_mode``     50%         50%
-Every port in shift mode                  40%         45.156%
-========================================  ==========  ===========
+========================================  ===========
+Partition ports                           Share
+========================================  ===========
+``xb_`` inputs                            50%
+``cr_`` outputs                           65%
+``cfg_`` inputs and outputs               65%
+``rst_sync_n``                            65%
+``lnk_`` outputs                          44%
+``rev_`` inputs                           39.5%
+``scan_``, ``scan_en``, ``test_mode``     50%
+Every port in shift mode                  45.156%
+========================================  ===========
 
 The partition's second-bin database signs off at 941.2 ps with setup
 +29.9 ps at the slow corner and hold +5.6 ps at the fast corner, with no

@@ -85,18 +85,16 @@ Port                        Dir   Width  Description
 
 A flit is transferred at a rising edge of ``clk`` at which ``ingp_valid`` and
 ``ingp_ready`` are both high. ``ingp_ready`` is driven from a register and may
-fall while ``ingp_valid`` is high. The sender may drop ``ingp_valid`` between
-any two flits of a packet.
+fall while ``ingp_valid`` is high. ``ingp_valid`` may fall in any cycle, also
+while its flit waits for ``ingp_ready``.
 
 A packet has two to eight flits. Its first flit has ``first`` set and its last
 flit has ``last`` set. A port carries one packet at a time, so the next
 ``first`` follows a ``last``. After a core reset a port discards every flit
 until one arrives with ``first`` set. The sideband is read only with a
-``first`` flit. A packet whose header length differs from its flit count, or
-a ``first`` inside a packet, is a protocol error of the sender, and the
-block's behaviour is then undefined. A header length outside 2 to 8 is also
-a protocol error of the sender. Such a head never fits the allocator's
-checks, so its port stalls.
+``first`` flit. A packet whose header length differs from its flit count or
+lies outside 2 to 8, or a ``first`` inside a packet, is a protocol error of
+the sender, and the block's behaviour is then undefined.
 
 3.2 Header sideband
 -------------------
@@ -136,17 +134,25 @@ effective idle gap is ``IDLE_GAP``, raised to 4 when it is programmed lower.
 A bucket idle for longer than the wrap can appear recent, and its flow then
 stays on its link, which keeps order.
 
+A packet of an ordered VL that the allocator refuses on its link (Gyre-LTX
+Specification, section 2.2.2) takes another link of the adaptive pick if its
+flow holds nothing on the old link, because its bucket was invalid or moved,
+or because the old link holds no granted flit of its VL. The bucket then
+names the new link. Otherwise the packet waits for its link.
+
 A packet of any other VL takes the link of the adaptive pick. Packets of one
-flow of an ordered VL leave the block in arrival order. Packets of other VLs
-may be reordered.
+flow (one ingress port, one VL and one flow key) of an ordered VL leave the
+block in arrival order. Packets of other VLs may be reordered.
 
 3.4 Ready and throughput
 ------------------------
 
 A port accepts one flit in every cycle while its packets find credit and
-egress space, including back to back packets of two flits. ``ingp_ready`` is
-low from the first edge of a core reset until the flowset tables are cleared,
-256 cycles after the reset ends.
+egress space, including back to back packets of two flits. It can miss a few
+cycles after one of its ordered packets takes a new link on a refusal
+(section 3.3), while its flowset table takes the change. ``ingp_ready`` is
+low from the first edge of a core reset until the flowset tables are cleared
+(section 6.2).
 
 4 Link Transmitter
 ==================
@@ -187,15 +193,16 @@ that starts at 0xFFFFFFFF, no bit reflection, and a final exclusive OR with
 
 The link runs while ``lnkk_active`` and ``revk_up`` are both high, as sampled
 at the partition's input register. While the link is not running, no flit is
-sent, and ``revk_credit``, ``revk_ack_valid``, ``revk_nak`` and
-``revk_pause_valid`` are ignored.
+sent and ``revk_credit``, ``revk_ack_valid``, ``revk_nak`` and
+``revk_pause_valid`` are ignored, and such an acknowledgment is not counted in
+``ACKS_IGNORED``.
 
 ``lnkk_active`` is high while the link is enabled (``CTRL.ENABLE``) and the
 core is out of reset, except in the cases below:
 
-- the first 256 cycles after a core reset;
+- after a core reset, until the edge that section 6.2 gives;
 - while the rest of a cut packet is being discarded;
-- for at least 256 cycles after every fall.
+- for 257 cycles after every fall.
 
 When the link stops while a packet is partly sent, the packet's remaining
 flits, including those still arriving from the crossbar, are discarded
@@ -218,11 +225,12 @@ The link partner must keep the rules below.
   ``lnkk_active`` at the pin to the arrival at the ``revk_`` pins of the last
   response that the partner sent before it saw the change. Credits and
   acknowledgments of an earlier run then arrive while they are ignored.
-- It drops every flit whose sequence number is not the one that it expects,
-  including a replayed flit that it has already accepted.
-- With ``ACK_TIMEOUT`` = 0, it NAKs every flit that it rejects. Otherwise a
-  replayed flit that arrives corrupted again is never replayed, and the link
-  stalls.
+- It drops every flit whose sequence number is not the one that it expects.
+  A flit that it has already accepted, such as a replayed one, is dropped
+  without a NAK.
+- With ``ACK_TIMEOUT`` = 0, it NAKs every other flit that it drops. Otherwise
+  a replayed flit that arrives corrupted again is never replayed, and the
+  link stalls.
 - It returns credits as section 4.4 states.
 
 4.4 Credits
@@ -234,7 +242,8 @@ slot of its receive buffer for that VL, and after that one credit for each
 slot that it frees. It may hold up to 255 credits for each VL. Its receive
 buffer must hold at least one packet of the longest length, 8 flits, for
 each VL it credits, since a head that waits for credit on a link holds that
-link's VL until it fits (Gyre-LTX Specification, section 2.2.2).
+link's VL until it fits (Gyre-LTX Specification, section 2.2.2). Its receive
+buffer for each VL never shrinks from one start to the next.
 
 The block holds a credit counter for each link and VL, which the partner's
 credits raise and grants lower by the packet length. A packet is granted only
@@ -259,16 +268,21 @@ replays every flit still unacknowledged, from the oldest, before any new flit.
 A NAK outside the window is ignored like an acknowledgment. ``revk_nak``
 without ``revk_ack_valid`` has no effect.
 
-A timeout counter counts the cycles in which flits are unacknowledged and no
-replay is in progress. It restarts at zero on every acknowledgment in the
-window and when a replay starts, and when it reaches ``ACK_TIMEOUT`` the link
-replays from the oldest unacknowledged flit. A NAK during a replay restarts
-the replay from the oldest unacknowledged flit. The replay buffer holds 256
-flits, and while 256 flits are unacknowledged no new flit is sent. A replay
-runs to its end even when acknowledgments overtake it, so the partner can
-receive flits that it has already acknowledged and drops them (section 4.3).
-A flit counts as unacknowledged from the cycle it leaves the egress queue, up
-to three cycles before it appears at the pins.
+A timeout counter counts the cycles without acknowledgment, restarts at zero
+on every acknowledgment in the window and stops at 65,535. The count stays at
+zero while no flit is unacknowledged, during a replay and while the link is
+not running, so it starts afresh at every link start. When the count reaches
+``ACK_TIMEOUT`` or is already above it, the link replays from the oldest
+unacknowledged flit, so a value written below the cycles already waited
+replays at once. ``ACK_TIMEOUT`` = 0 turns the timeout off. A timeout in the
+cycle of an acknowledgment in the window is still counted in ``TIMEOUTS``,
+and replays the flits that the acknowledgment leaves, which may be none. A
+NAK during a replay restarts the replay from the oldest unacknowledged flit.
+The replay buffer holds 256 flits, and while 256 flits are unacknowledged no
+new flit is sent. A replay runs to its end even when acknowledgments overtake
+it, so the partner can receive flits that it has already acknowledged and
+drops them (section 4.3). A flit counts as unacknowledged from the cycle it
+leaves the egress queue, up to three cycles before it appears at the pins.
 
 4.6 Pause
 ---------
@@ -278,6 +292,24 @@ bit is set in ``revk_pause_mask``, a timer of ``2 x revk_pause_quanta``
 cycles (a quantum is 512 bit times, two flit times). A quanta of 0 ends the
 pause. VL ``v`` uses priority ``v``. While its timer runs, a VL starts no new
 packet. A packet already started is finished, and replays are not paused.
+
+The reaction times at the link pins are listed below, in cycles from the edge
+that samples the event to the edge at which the partner samples the flit. A
+replay that would directly follow a new flit at the pins starts one cycle
+later.
+
+=====================================  ==================================  =====================
+Event                                  Effect at the ``lnkk_`` pins        Cycles
+=====================================  ==================================  =====================
+NAK at the ``revk_`` pins              First replayed flit                 6
+Pause request at the ``revk_`` pins    First packet start of the VL that   6
+                                       it holds back
+Pause request at the ``revk_`` pins    Earliest next packet of the VL,     2 x quanta + 6
+                                       once its timer ends
+First unacknowledged flit at the       First flit of the timeout replay    ``ACK_TIMEOUT`` + 2
+``lnkk_`` pins, with no
+acknowledgment after it
+=====================================  ==================================  =====================
 
 5 Registers
 ===========
@@ -300,8 +332,9 @@ Address            Block                   Domain
 =================  ======================  =============================
 
 An unused address inside a block reads as zero, ignores writes and responds
-OKAY. Registers in the ``axi_clk`` domain honour ``axi_wstrb``. Link
-registers are written whole, whatever ``axi_wstrb`` holds.
+OKAY, except as section 5.4 states for a link block during a core reset.
+Registers in the ``axi_clk`` domain honour ``axi_wstrb``. Link registers are
+written whole, whatever ``axi_wstrb`` holds.
 
 5.2 Top registers
 -----------------
@@ -329,27 +362,28 @@ the value is below 4 (section 3.3).
 5.3 Link registers
 ------------------
 
-Each link has the registers below at its base address. The counters are 32
-bits, wrap, and are cleared by a write of any value. When a counter is
-written in the same cycle as an event that it counts, the clear wins and the
-event is not counted.
+Each link has the registers below at its base address. Fields not named read
+as zero. The counters (WC) are 32 bits, wrap, are not changed by a read, and
+are cleared by a write of any value. When a counter is written in the same
+cycle as an event that it counts, the clear wins and the event is not
+counted.
 
 ========  ====================  ======  ===========  ============================================
 Offset    Register              Access  Reset        Fields
 ========  ====================  ======  ===========  ============================================
 0x00      ``CTRL``              RW      0x00000001   [0] ``ENABLE``: drive ``lnk_active``
-0x04      ``ACK_TIMEOUT``       RW      0x00000400   [15:0] Cycles without acknowledgment
-                                                     before a replay, 0 disables
+0x04      ``ACK_TIMEOUT``       RW      0x00000400   [15:0] Acknowledgment timeout in
+                                                     cycles (section 4.5)
 0x08      ``STATUS``            RO      0x00000000   [0] ``UP``: link running.
                                                      [1] ``REPLAY``: replay in progress.
                                                      [24:16] ``UNACKED``: 0 to 256
 0x0C      ``PAUSED``            RO      0x00000000   [7:0] VLs paused
-0x10      ``TX_FLITS``          RC      0x00000000   New flits sent
-0x14      ``REPLAY_FLITS``      RC      0x00000000   Flits replayed
-0x18      ``NAKS``              RC      0x00000000   NAKs accepted
-0x1C      ``TIMEOUTS``          RC      0x00000000   Acknowledgment timeouts
-0x20      ``ACKS_IGNORED``      RC      0x00000000   Acknowledgments outside the window
-0x24      ``FLITS_DISCARDED``   RC      0x00000000   Flits discarded at link stops and starts
+0x10      ``TX_FLITS``          WC      0x00000000   New flits sent
+0x14      ``REPLAY_FLITS``      WC      0x00000000   Flits replayed
+0x18      ``NAKS``              WC      0x00000000   NAKs accepted
+0x1C      ``TIMEOUTS``          WC      0x00000000   Acknowledgment timeouts
+0x20      ``ACKS_IGNORED``      WC      0x00000000   Acknowledgments outside the window
+0x24      ``FLITS_DISCARDED``   WC      0x00000000   Flits discarded at link stops and starts
 ========  ====================  ======  ===========  ============================================
 
 5.4 AXI4-Lite behaviour
@@ -360,9 +394,10 @@ The slave handles one access at a time. It accepts a write when
 and ``axi_wready`` together. When a read and a write could both start in the
 same cycle, the write goes first. Responses are OKAY, SLVERR or DECERR:
 
-- an access to a link register or to ``STATUS`` completes with SLVERR when
-  its response would be given while the core domain is in reset, or when a
-  core reset started while it was in flight, and a write then has no effect;
+- an access to an address of 0x100 to 0x4FF, unused ones included, or to
+  ``STATUS`` completes with SLVERR when its response would be given while the
+  core domain is in reset, or when a core reset started while it was in
+  flight, and a write then has no effect;
 - an access to an address of 0x500 or above completes with DECERR.
 
 Read data is zero with SLVERR and DECERR. Address bits [1:0] are ignored.
@@ -397,13 +432,15 @@ Reset          Minimum length         Effect
 ``rst_n``      8 ``clk`` cycles       Clears the ingress ports, flowset pipeline, allocator,
                                       credit counters, crossbar, egress queues, transmit and
                                       replay state and the link registers. Packets in flight
-                                      are lost. ``ingp_ready`` falls at the first edge and
-                                      stays low until the table sweep ends, 256 cycles after
-                                      release. ``lnkk_active`` and ``lnkk_valid`` are low
-                                      from the third edge, after the partition's own reset
-                                      register, until the sweep ends. AXI-domain registers keep their
-                                      values. Accesses to core-domain registers complete
-                                      with SLVERR (section 5.4).
+                                      are lost. ``ingp_ready`` falls at the first edge, and
+                                      ``lnkk_active`` and ``lnkk_valid`` are low from the
+                                      third edge, after the partition's own reset register.
+                                      Counted from the first ``clk`` edge that samples
+                                      ``rst_n`` high (edge 0), ``ingp_ready`` is first
+                                      sampled high at edge 260, after the table sweep, and
+                                      ``lnkk_active`` at edge 261. AXI-domain registers keep
+                                      their values. Accesses to core-domain registers
+                                      complete with SLVERR (section 5.4).
 ``axi_rst_n``  8 ``clk`` cycles       Returns the top registers to their reset values and
                                       clears the register bus bridge. The AXI ready and
                                       valid outputs are low from the first ``axi_clk`` edge

@@ -308,12 +308,17 @@ Configuration              States      Time, s  Result
 ``link_restart_pause``     2,196,287   35       Pass
 ``flowset_gap0``           818,799     96       Pass
 ``flowset_gap4``           1,082,383   142      Pass
+``flowset_repick``         1,458,687   256      Pass
+``flowset_repick_gap0``    1,091,543   181      Pass
 =========================  ==========  =======  ======
 
-Every configuration ends within the 5-minute limit, the longest in 142 s, so
-none is split or cut down beyond the sizes of sections 2.4 and 3.4. The whole
-``make -C protocol model`` run, counterexamples included, takes about 9
-minutes. Each counterexample run takes one rule out, or changes one
+The two ``flowset_repick`` configurations add the new pick of a refused
+ordered head (section 5.3) at idle gaps 4 and 0. Their states and times were
+taken with a flow running beside the verifier, and the rows above them
+without. Every configuration ends within the 5-minute limit, the longest in
+256 s, so none is split or cut down beyond the sizes of sections 2.4 and
+3.4. The whole ``make -C protocol model`` run, counterexamples included,
+takes about 16 minutes. Each counterexample run takes one rule out, or changes one
 latency, and must fail with the property listed below. These runs use one
 thread, so each trace is a shortest one and repeats.
 
@@ -331,7 +336,8 @@ Run                             Change                                        St
 ``cex_no_tail_discard``         Tail of a cut packet kept                     632          Head before tail
 ``cex_guard_at_grant``          Guard raised at the grant, idle gap 4         13,458       Order
 ``cex_busy_two_late``           ``cr_vl_busy`` two registers late, gap 4      25,281       Order
-``cex_ordered_repick``          Refused ordered head picks again, gap 4       22,736       Order
+``cex_ordered_repick``          Refused ordered head picks again, bucket      22,736       Order
+                                unchanged, gap 4
 ==============================  ============================================  ===========  ==========================
 
 The flowset counterexample runs use one flow, which finds the same failures
@@ -371,14 +377,21 @@ cycle of margin. With two cycles, a follower sees neither the guard nor the
 busy bit in one cycle and moves (``cex_busy_two_late``), at any idle gap.
 The Gyre-LTX Specification, section 2.1.2, states the limit.
 
-5.3 Ordered heads keep their pick
----------------------------------
+5.3 A new pick of an ordered head moves its bucket
+--------------------------------------------------
 
 An ordered head that took the adaptive pick and is refused at F3 must not
-pick again. Its bucket already holds the first link, so the next head of the
-flow stays there while the refused head goes to the other link
-(``cex_ordered_repick``). The Gyre-LTX Specification, section 2.1.4, limits
-the new pick after a refusal to unordered VLs.
+pick again on its own. Its bucket still holds the first link, so the next
+head of the flow stays there while the refused head goes to the other link
+(``cex_ordered_repick``). The Gyre-LTX Specification, section 2.1.4, lets a
+refused ordered head pick again only when its flow holds nothing on its
+link, and then moves its bucket and the port's queued head of the same
+bucket to the new link. ``REPICK_ORDERED`` = 2 gives that rule, in one edge,
+and ``flowset_repick`` and ``flowset_repick_gap0`` pass with it. A first form
+of the rule also let a head whose guard was read before the move, and whose
+bucket the move had changed, move on to another link at its F2, and the
+model found the order failure. A bucket changed by such a move therefore
+does not move at the F2 of a head that reads the change.
 
 5.4 Discard of a cut packet
 ---------------------------

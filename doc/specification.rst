@@ -62,9 +62,13 @@ at which the packet's first flit is registered at its ingress port (edge 0).
      - Work
    * - F0
      - top
-     - 1
+     - 1 or more
      - Flit and header sideband registered beside the north pins and written
-       into the port's four-flit ingress buffer.
+       into the port's four-flit ingress buffer. A head waits here while its
+       port's ingress buffer is full, a head of the port is in F2, two heads
+       of the port wait for a grant, or the port writes a bucket change into
+       its table (section 2.1.4). Its F1 is the cycle that ends at the edge
+       that admits it.
    * - F1
      - top
      - 1
@@ -214,12 +218,13 @@ it.
 A head of an unordered VL never uses the table and takes its link from the
 adaptive pick. Usable credit of link ``k`` for VL ``v`` is the smaller of the
 credit counter and the free egress slots (16 minus the occupancy), less the
-grants that the pick's registered copy of the counters does not yet hold, and
-less the flits of heads already queued for link ``k`` and not yet granted.
-The current link of a port is the link of its newest head that is queued
-for the allocator, or else the link on which the port is sending a packet.
-For a head of length ``L``, the links are ranked by the keys below, each key
-deciding only between links that are equal in the keys above it.
+flits, of any VL, granted on link ``k`` that the pick's registered copy of the
+counters does not yet hold, and less the flits, of any VL, of heads already
+queued for link ``k`` and not yet granted. The current link of a port is the
+link of its newest head that is queued for the allocator, or else the link on
+which the port is sending a packet. For a head of length ``L``, the links are
+ranked by the keys below, each key deciding only between links that are equal
+in the keys above it.
 
 1. The link is running (``cr_up``), ``v`` is not paused on it
    (``cr_paused``), and its partner has returned credit for ``v`` since the
@@ -229,25 +234,27 @@ deciding only between links that are equal in the keys above it.
    whole packet is equal in this key. The port's current link is judged on
    its credit counter less the flits of queued heads, without the egress
    slots.
-4. The link is the port's current link (a new head only).
-5. No other port is sending on the link or has a head queued for it.
-6. The link was not picked in the last cycle.
-7. The link was not picked in the cycle before.
+4. No other port is sending on the link or has a head queued for it.
+5. The link is the port's current link (a new head only).
+6. The link was not taken by the joint pick in the last cycle.
+7. The link was not taken by the joint pick in the cycle before.
 8. The link nearest the port's index, counting from link ``p`` upward
    modulo 4.
 
 A head therefore takes the link with the most credit whenever no link can
 take its whole packet, because credit beyond ``L`` does not help that packet.
-Among the links that can, the current link is the one that becomes free in
-exactly the cycle in which the port does, so a port whose packets follow each
-other onto one link keeps it busy without an idle cycle, whatever the other
-links are sending. With usable credit ranked after keys 6 and 7 and counted
-in full, a head was often sent to a link that was still sending another
-port's packet while the link that its own port had just freed stayed idle.
-The bench run workload (seed 1) then measured 935.2 Gb/s in its unordered
-window, and a trace of that run showed 1,046 of the window's 1,150 idle link
-cycles spent in this way. With the keys above the same run measures
-1,088.2 Gb/s with no idle link cycle in the window. The current link is judged without its egress
+Among the links that can, a link that no other port uses comes first, so two
+ports that share a link move apart as soon as another link can take the
+packet. Among the links that no other port uses, the current link comes
+first, because it becomes free in the cycle in which the port does, so a port
+whose packets follow each other onto a link keeps it busy without an idle
+cycle. With usable credit ranked after keys 6 and 7 and counted in full, a
+head was often sent to a link that was still sending another port's packet
+while the link that its own port had just freed stayed idle. The bench run
+workload (seed 1) then measured 935.2 Gb/s in its unordered window, and a
+trace of that run showed 1,046 of the window's 1,150 idle link cycles spent
+in this way. With the keys above the same run measures 1,088.2 Gb/s with no
+idle link cycle in the window. The current link is judged without its egress
 slots because the port's own packet holds them when the pick is made, and
 the slot loop (section 2.2.4) returns them before the next head is granted.
 A link whose partner has never credited ``v`` is ranked with the links that
@@ -255,21 +262,48 @@ do not run, because a head sent there can only be refused.
 
 The pick is one decision for the four ports in each cycle. Waiting heads are
 taken in a rotation that advances by one port in every cycle in which a head
-is picked, and each takes its best link that no head ahead of it took, so
-heads picked in one cycle never collide. An unordered head refused by the
-allocator is picked again, without the link that refused it, and makes no
-request from the refusal until it holds the new link. A head that waits
-behind a blocked head, or is itself blocked (section 2.2.2), is not
-refused and keeps its link.
+is picked. Each takes its best link that no head ahead of it took, leaving out
+a link taken in the last cycle while more of its live links (key 1) were not
+taken in the last cycle than there are heads ahead of it. When that link is
+worse in keys 1 to 3 than the head's best link over all keys (it is not live,
+refused the head, or cannot take the whole packet while another link can),
+the head takes its best link instead, even when a head ahead of it took that
+link, and the allocator grants the heads that share a link in turn. The link
+passed over still counts as taken for the heads behind it.
 
 An ordered head that moves, or whose bucket is invalid, takes its port's own
 best link, not the link of the joint pick, because the bucket write issued
 in F2 needs the link at the start of F2. That link is registered at the end
 of F1 behind the ranking, so it is ranked by keys 1, 2, 6 and 7, then by
 more usable credit counted in full, then by key 8, and leaves out keys 3 to
-5. An ordered head refused by the allocator stays on its link and is never
-picked again, because its bucket already names that link and the next head
-of the flow follows it there.
+5. Such a head takes no part in the joint pick in its F1, so an unordered
+head picked in the same cycle or the next can take its link, and it counts
+for other ports' key 4 once it is queued for the allocator, after its F2.
+
+A head refused by the allocator is picked again by the joint pick, without
+the link that refused it, and makes no request from the refusal until it
+holds the new link. An ordered head is picked again only when its flow holds
+nothing on its link, because the head moved or found its bucket invalid at
+its F2, or because the link holds no granted flit of its VL (occupancy zero,
+no grant of the VL in the last cycle, and no dequeued flit of the VL awaiting
+acknowledgment, which is the guard of section 2.1.2 without its queued
+heads). Otherwise it keeps its link, since the flits of its flow on that link
+must leave first. A head that waits behind a blocked head, or is itself
+blocked (section 2.2.2), is not refused and keeps its link.
+
+When an ordered head is picked again, its bucket takes the new link. The port
+holds the change in a register, and a head whose F2 reads that row sees the
+new link and keeps it, since its guard may have been read before the
+queued head took that link. The change is written into the table in the
+first cycle in which no head reads or writes it, by a read in that cycle and
+a write in the next,
+unless a head of the row writes it first. The port's second queued head, if
+it is of the same bucket, takes the new link too, so the flow moves as a
+whole. A port holds one such change at a time, and an ordered head that could
+be picked again waits on its link while its port holds another. While a
+change is held, the admission of the next head is not assured one cycle
+ahead, so ``ingp_ready`` can fall, and a head waits in F0 during the cycle
+of the write.
 
 2.2 Allocator
 -------------
@@ -320,10 +354,10 @@ The register clears when the blocked head is granted, when the link stops
 (``cr_up`` low) and at a core reset. A request that does not fit is refused
 only when its VL is neither blocked on that link nor recorded there in the
 same cycle. A request for a link that is not running is refused. A refused
-unordered head is picked again (section 2.1.4), and a refused ordered head
-keeps its link. The blocked register is read as a register at the start of
-the cycle, so it adds one gate to the loop, and its next value is formed
-beside the grant.
+head is picked again, except an ordered head whose flow may still hold flits
+on the link, which keeps its link (section 2.1.4). The blocked register is
+read as a register at the start of the cycle, so it adds one gate to the
+loop, and its next value is formed beside the grant.
 
 A long head is granted within a bound against any stream of short heads of
 its VL. Once it is blocked on link ``k``, no other head of VL ``v`` is granted
@@ -334,15 +368,15 @@ finished the packet that it is sending. Before that, while another head of
 its VL is blocked on ``k``, the long head waits masked and keeps its place
 in the round robin. The pointer moves past every granted port, so at most
 the three other ports are recorded ahead of it, each with a packet of at
-most 8 flits. A blocked head of another VL on ``k`` refuses it, and an
-unordered head then tries another link. While port 0's VL lacks credit,
-ports 1 to 3 are served in turn. In the bench run fairness (seed 3), with
-one credit of VL 6 every 4 cycles on the only link that credits it, the
-8-flit head is sent 60, 45 and 45 cycles after its first flit against
-2-flit heads of ports 1 to 3.
+most 8 flits. A blocked head of another VL on ``k`` refuses it, and it then
+tries another link unless it is an ordered head that keeps its link. While
+port 0's VL lacks credit, ports 1 to 3 are served in turn. In the bench run
+fairness (seed 3), with one credit of VL 6 every 4 cycles on the only link
+that credits it, the 8-flit head is sent 52, 45 and 45 cycles after its
+first flit against 2-flit heads of ports 1 to 3.
 
 The rule cannot deadlock. A head that waits on the allocator does so for one
-of three reasons, and none of them waits on a head that waits in turn:
+of four reasons, and none of them waits on a head that waits in turn:
 
 1. It fits and is not masked. It is granted once its link is free, within
    three grants of that link.
@@ -351,14 +385,19 @@ of three reasons, and none of them waits on a head that waits in turn:
    never masked elsewhere.
 3. It is masked. It waits for the blocked head of the same link and VL, which
    is of the second kind.
+4. It is an ordered head that was refused and keeps its link. It waits for
+   the flits of its VL on that link to be sent and acknowledged, or
+   discarded at a link start, or for its port's held bucket change to be
+   written, and neither waits on a head.
 
 Credit for a blocked head does come, because a head is recorded only on a
 link whose partner has shown a receive buffer for its VL, and the partner
 returns a credit for every slot that it frees. This assumes that the buffer
 holds at least one packet of 8 flits, as ordered flows need anyway. A link
 that never credits a VL holds no blocked head of it, since such a head would
-wait for ever, and a head sent there is refused and picks again. A link stop
-clears the register, and heads on the stopped link are refused. An
+wait for ever, and a head sent there is refused and picks again. This holds
+for ordered heads too, because such a link holds no flit of the VL. A link
+stop clears the register, and heads on the stopped link are refused. An
 assertion in the allocator checks in every bench run that a blocked head
 keeps its request while its link runs. The flowset pipeline model has a
 single port and no round robin, so this argument is not model-checked.
@@ -1048,13 +1087,14 @@ Clock phase, test and scan inputs   45.156%   425 ps        516 ps        538 ps
 -------------------
 
 The partition's ``lnk_`` and ``rev_`` pins sit directly above the die's pins,
-so they carry the top's budgets unchanged. The ``xb_`` ports face the crossbar
-output registers directly across the partition's north edge, with a register
-on each side and little wire, so each side gets half of the cycle. The
-``cr_`` ports feed the allocator's counters at the middle of the strip, up to
-about 210 um away, and the ``cfg_`` and reset ports come from the west end,
-so the top gets the larger share of those. The shares below are the delay
-used outside the partition, as a share of the ``clk`` period.
+and the top keeps 39 ps of the cycle on the ``lnk_`` outputs and 42 ps on the
+``rev_`` inputs for its pin buffer and wire. The ``xb_`` ports face the
+crossbar output registers directly across the partition's north edge, with a
+register on each side and little wire, so each side gets half of the cycle.
+The ``cr_`` ports feed the allocator's counters at the middle of the strip,
+up to about 210 um away, and the ``cfg_`` and reset ports come from the west
+end, so the top gets the larger share of those. The shares below are the
+delay used outside the partition, as a share of the ``clk`` period.
 
 ===============================================  ========  ============  ============
 Ports                                            Share     Outside,      Inside,
@@ -1063,9 +1103,9 @@ Ports                                            Share     Outside,      Inside,
 ``xb_`` inputs                                   50.000%   471 ps        471 ps
 ``cr_`` outputs                                  65.000%   612 ps        329 ps
 ``cfg_`` inputs and outputs, ``rst_sync_n``      65.000%   612 ps        329 ps
-``lnk_`` outputs                                 39.844%   375 ps        566 ps
-``rev_`` inputs                                  35.063%   330 ps        611 ps
-``scan_``, ``scan_en``, ``test_mode``            45.156%   425 ps        516 ps
+``lnk_`` outputs                                 44.000%   414 ps        527 ps
+``rev_`` inputs                                  39.500%   372 ps        569 ps
+``scan_``, ``scan_en``, ``test_mode``            50.000%   471 ps        471 ps
 ===============================================  ========  ============  ============
 
 In shift mode every partition port takes 45.156% of the 10 ns period.
@@ -1164,7 +1204,11 @@ below.
        8-flit packets on each link while another VL is paused on that link
        with its 16 slots full. Prints ``FIGURE throughput_gbps``, the lower of
        the two windows, computed at 1.0625 GHz, which must be at least 1,088.
-       Its activity gives the power figure.
+       A third window of 2,048 cycles, with four ports of 8-flit packets of
+       VLs 4 to 7 and partners of 16 to 48 slots per VL, prints
+       ``FIGURE throughput_spread_gbps`` and fails when a link idles for
+       longer than a credit round trip (21 cycles) while a port waits. Its
+       activity gives the power figure.
    * - ordered
      - Ordered flows at the least effective idle gap of 4, with heads
        refused by the allocator, a NAK on the old link, and flows of two VLs
@@ -1206,8 +1250,19 @@ below.
        ``CTRL.ENABLE`` cleared and set at once while credits of the earlier
        run are still on their way, a partner that keeps undrained flits
        across a stop, ``ACK_TIMEOUT`` = 0 with NAKs, ordered heads refused
-       for longer than the least idle gap, and a ``valid`` gap before a last
-       flit.
+       for longer than the least idle gap, a ``valid`` gap before a last
+       flit, and a cut packet's tail held at the port until after the
+       partner is back and the 257 cycles after the fall are over.
+   * - mends
+     - New flows of an ordered VL that one link alone credits, arriving
+       while that link is down and around its start, and after core resets
+       with a link that never credits the VL or whose partner is down. Two
+       ports offering a VL that is paused on every link but one, beside
+       packets of a VL paused nowhere. Ports gathered on one link by a pause
+       that then ends, and four ports on partners of 16 to 48 slots.
+       ``ACK_TIMEOUT`` written below the cycles already waited, or after
+       timeouts were off. Each part fails on the RTL before the mends of
+       section 2.1.4 and of the timeout.
    * - counters
      - Traffic with NAKs, then a NAK in every cycle on every link while no
        flit is unacknowledged, 2\ :sup:`21` plus up to 255 of them, so that

@@ -39,6 +39,8 @@ flowset:
 	@mkdir -p $(BUILD)
 	$(RUN) flowset flowset_gap0 pass IDLE_GAP=0
 	$(RUN) flowset flowset_gap4 pass IDLE_GAP=4
+	$(RUN) flowset flowset_repick pass IDLE_GAP=4 REPICK_ORDERED=2
+	$(RUN) flowset flowset_repick_gap0 pass IDLE_GAP=0 REPICK_ORDERED=2
 
 # ----------------------------------------------------------------------------
 # Rules taken out one at a time, each must give its counterexample

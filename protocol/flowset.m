@@ -12,7 +12,8 @@ const
   PARTNER_BUFFER  : 2;
   IDLE_GAP        : 0;
 
-  -- rule switches, 0 is the specified rule
+  -- rule switches, 0 is the specified rule; REPICK_ORDERED 1 picks a
+  -- refused ordered head again on its own, 2 as specified with its bucket
   BUSY_LAG        : 0;
   BUSY_AT_SEND    : 0;
   GUARD_AT_GRANT  : 0;
@@ -143,10 +144,31 @@ begin
   return credit[link] >= LENGTH & occupancy[link] + LENGTH <= EGRESS_SLOTS;
 end;
 
+-- The link holds no granted flit of the port, its queued heads aside
+function link_clear(k : link_t) : boolean;
+var queued : guard_t;
+begin
+  queued := 0;
+  for i : waiting_slot_t do
+    if i < waiting_count & waiting[i].link = k then
+      queued := queued + LENGTH;
+    end;
+  end;
+  return guard[k] = queued & !out_busy[k];
+end;
+
 function repicks() : boolean;
 begin
-  return REPICK_ORDERED = 1 & waiting_count > 0 & waiting[0].adaptive
-         & !grant_fits() & !(streaming & !last_passing());
+  if waiting_count = 0 | grant_fits() | (streaming & !last_passing()) then
+    return false;
+  end;
+  if REPICK_ORDERED = 1 then
+    return waiting[0].adaptive;
+  end;
+  if REPICK_ORDERED = 2 then
+    return waiting[0].adaptive | link_clear(waiting[0].link);
+  end;
+  return false;
 end;
 
 function busy_now(k : link_t) : boolean;
@@ -203,12 +225,18 @@ var stall         : array[link_t] of boolean;
 var flit          : flit_t;
 var bucket        : bucket_t;
 var written       : flow_t;
+var relinked      : boolean;
+var relink_flow   : flow_t;
+var relink_link   : link_t;
 begin
   stall[0] := stall_0;
   stall[1] := stall_1;
   assert !(f1_valid & f2.valid) "flowset read and write at one edge";
 
   -- decisions of this cycle from the registers as they stand
+  relinked := false;
+  undefine relink_flow;
+  undefine relink_link;
   granted := grant_fits();
   repick := !granted & repicks();
   if waiting_count > 0 & !granted & !(streaming & !last_passing()) then
@@ -262,11 +290,33 @@ begin
     end;
     waiting[0].link := 1 - waiting[0].link;
     packet_link[waiting[0].packet] := waiting[0].link;
+
+    -- the bucket and the queued head of the same flow follow
+    if REPICK_ORDERED = 2 then
+      relinked := true;
+      relink_flow := flow[waiting[0].packet];
+      relink_link := waiting[0].link;
+      if waiting_count > 1 & flow[waiting[1].packet] = relink_flow then
+        if GUARD_AT_GRANT = 0 then
+          next_guard[waiting[1].link] := next_guard[waiting[1].link] - LENGTH;
+          next_guard[relink_link] := next_guard[relink_link] + LENGTH;
+        end;
+        waiting[1].link := relink_link;
+        packet_link[waiting[1].packet] := relink_link;
+      end;
+    end;
   end;
 
   -- F2: pick, guard raised, row written with the other bucket as read
   picked := f2.valid;
   if picked then
+    -- a head of the flow whose bucket moves at this edge reads the new
+    -- link, and stays there since its guard was read before the move
+    if relinked then
+      f2.row[relink_flow].valid := true;
+      f2.row[relink_flow].link := relink_link;
+      f2.move_ok[relink_link] := false;
+    end;
     bucket := f2.row[flow[f2.packet]];
     picked_head.packet := f2.packet;
     picked_head.adaptive := f2_takes_pick();
@@ -385,6 +435,15 @@ begin
   if picked then
     row := next_row;
     age[written] := 1;
+  end;
+  if relinked then
+    row[relink_flow].valid := true;
+    row[relink_flow].link := relink_link;
+    if f2.valid then
+      f2.row[relink_flow].valid := true;
+      f2.row[relink_flow].link := relink_link;
+      f2.move_ok[relink_link] := false;
+    end;
   end;
   guard := next_guard;
 

@@ -257,6 +257,8 @@ module gyre_ltx_tb;
   int   window_cycles;
   int   window_stalls [PORTS];
   int   window_idle [LINKS];
+  int   window_idle_run [LINKS];
+  int   window_idle_longest [LINKS];
 
   // ==========================================================================
   // One clk cycle: drive at the falling edge, sample a quarter period later
@@ -395,6 +397,7 @@ module gyre_ltx_tb;
   function automatic void sample_phase();
     bit link_quiet;
     bit port_quiet;
+    bit port_waiting;
 
     for (int p = 0; p < PORTS; p++) begin
       ingress[p].sample(ing_ready[p]);
@@ -428,6 +431,18 @@ module gyre_ltx_tb;
       end
       for (int p = 0; p < PORTS; p++) begin
         window_stalls[p] += int'(!(ing_valid[p] && ing_ready[p]));
+      end
+
+      // Longest idle stretch of each link while a port holds a flit back
+      port_waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        port_waiting |= ing_valid[p] && !ing_ready[p];
+      end
+      for (int k = 0; k < LINKS; k++) begin
+        window_idle_run[k] = (port_waiting && !lnk_valid[k]) ? window_idle_run[k] + 1 : 0;
+        if (window_idle_run[k] > window_idle_longest[k]) begin
+          window_idle_longest[k] = window_idle_run[k];
+        end
       end
     end
 
@@ -824,6 +839,8 @@ module gyre_ltx_tb;
     window_cycles = 0;
     foreach (window_stalls[p]) window_stalls[p] = 0;
     foreach (window_idle[k]) window_idle[k] = 0;
+    foreach (window_idle_run[k]) window_idle_run[k] = 0;
+    foreach (window_idle_longest[k]) window_idle_longest[k] = 0;
     run(cycles);
     window_on = 0;
     $display("window of %0d cycles: idle link cycles %p, port cycles without a transfer %p", cycles, window_idle, window_stalls);
@@ -845,6 +862,38 @@ module gyre_ltx_tb;
     end
   endfunction
 
+  // No link stays idle for longer than a credit round trip while a port
+  // waits to hand over a flit
+  function automatic void check_spread(string label);
+    for (int k = 0; k < LINKS; k++) begin
+      if (window_idle_longest[k] > CREDIT_ROUND_TRIP) begin
+        bench_error($sformatf("%s: link %0d idle for %0d cycles in a row while ports waited (idle link cycles %p)",
+                              label, k, window_idle_longest[k], window_idle));
+      end
+    end
+  endfunction
+
+  // Partners of 16 to 48 slots for each of VLs 4 to 7. Every link has one VL
+  // whose 16 slots cannot cover a credit round trip, and one of 48. The
+  // partners restart, since a buffer is credited at a start.
+  task automatic restart_small_partners();
+    for (int k = 0; k < LINKS; k++) begin
+      for (int v = 4; v < VLS; v++) begin
+        partner[k].buffer[v] = random.range(16, 48);
+      end
+      partner[k].buffer[4 + k] = 16;
+      partner[k].buffer[4 + (k + 1) % 4] = 48;
+      partner[k].up_request = 0;
+    end
+    run(PARTNER_RESET_CYCLES);
+    for (int k = 0; k < LINKS; k++) begin
+      partner[k].up_request = 1;
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      wait_running(k, 600);
+    end
+  endtask
+
   // ==========================================================================
   // Start of every run: both resets, sweep, links up
   // ==========================================================================
@@ -864,6 +913,7 @@ module gyre_ltx_tb;
   task automatic test_workload();
     real unordered_gbps;
     real paused_gbps;
+    real spread_gbps;
     real lowest;
     int  starts_before;
     int  starts_after;
@@ -928,6 +978,22 @@ module gyre_ltx_tb;
     end
     traffic(1, 8'hFF, 2, 8, 150, 60);
     run(3000);
+    traffic(0);
+    wait_settled();
+
+    // Window 3: partners of 16 to 48 slots for each of VLs 4 to 7, 8-flit packets
+    for (int k = 0; k < LINKS; k++) begin
+      partner[k].ack_permille = 1000;
+      partner[k].drain_permille = 1000;
+      partner[k].nak_permille = 0;
+      partner[k].duplicate_ack_permille = 0;
+    end
+    restart_small_partners();
+    traffic(1, 8'hF0, 8, 8, 0, 0);
+    run(600);
+    measure(2048, spread_gbps);
+    $display("FIGURE throughput_spread_gbps %0.1f", spread_gbps);
+    check_spread("partners of 16 to 48 slots");
     traffic(0);
     wait_settled();
     check_all_links();
@@ -2342,6 +2408,25 @@ module gyre_ltx_tb;
         end
       end
     end
+
+    // Tail held at the port after the partner is back and the 257 cycles
+    // that lnkk_active stays low after a fall are over, so only the pending
+    // discard holds the link down
+    port = random.below(PORTS);
+    ingress[port].hold_index = 3;
+    packet = queue_packet(port, 3'd6, 8, 57'(random.next()));
+    while (packet >= board.packet_count[port] || int'(board.packet_sent[port][packet]) < 3) begin
+      step();
+    end
+    partner[link].up_request = 0;
+    run(280);
+    partner[link].up_request = 1;
+    run(random.range(40, 80));
+    ingress[port].hold_index = -1;
+    wait_running(link, 2000);
+    packet = queue_packet(port, 3'd6, 8, 57'(random.next()));
+    wait_start(port, packet, 600, other);
+    wait_settled();
     check_all_links();
 
     // ENABLE cleared and set at once while credits of the earlier run are
@@ -2499,6 +2584,337 @@ module gyre_ltx_tb;
   endtask
 
   // ==========================================================================
+  // Run: ordered_refused
+  // ==========================================================================
+
+  // Flow key of a VL whose bucket no earlier head of the run has used
+  bit bucket_used [VLS][128];
+
+  function automatic logic [56:0] fresh_flow(logic [2:0] vl);
+    logic [56:0] flow;
+    do begin
+      flow = 57'(random.next());
+    end while (bucket_used[vl][flow_hash(flow, core_hash_seed)]);
+    bucket_used[vl][flow_hash(flow, core_hash_seed)] = 1;
+    return flow;
+  endfunction
+
+  // The four runs of the pick and timeout mends in one, since the bench
+  // holds at most twelve runs. Each part starts with its own core reset.
+  task automatic test_mends();
+    test_ordered_refused();
+    test_pause_share();
+    test_link_spread();
+    test_timeout_lower();
+  endtask
+
+  task automatic test_ordered_refused();
+    int link_a;
+    int port;
+    int packet;
+    int packet_next;
+    int link;
+    int length;
+
+    // VL 3 has buffer at the partner of link A alone
+    link_a = random.below(LINKS);
+    port = (link_a + 1 + random.below(LINKS - 1)) % PORTS;
+    for (int k = 0; k < LINKS; k++) begin
+      partner[k].buffer[3] = k == link_a ? 64 : 0;
+    end
+    bring_up();
+
+    // New flow of VL 3 while link A is stopped
+    partner[link_a].up_request = 0;
+    while (partner[link_a].epoch_on) begin
+      step();
+    end
+    run(40);
+    packet = queue_packet(port, 3'd3, 2, fresh_flow(3'd3));
+    packet_next = queue_packet(port, 3'd5, 2, 57'(random.next()));
+    run(200);
+    partner[link_a].up_request = 1;
+    wait_start(port, packet, 400, link);
+    if (link != link_a) begin
+      bench_error($sformatf("vl 3 head of port %0d sent on link %0d, only link %0d credits vl 3", port, link, link_a));
+    end
+    wait_start(port, packet_next, 100, link);
+    wait_settled();
+
+    // New flow of VL 3 arriving from 9 cycles before to 12 cycles after the
+    // partner of link A leaves its reset, past the cycle in which link A
+    // is first seen to credit VL 3
+    for (int offset = -9; offset <= 12; offset++) begin
+      partner[link_a].up_request = 0;
+      run(PARTNER_RESET_CYCLES);
+      if (offset < 0) begin
+        packet = queue_packet(port, 3'd3, 2, fresh_flow(3'd3));
+        run(-offset);
+        partner[link_a].up_request = 1;
+      end else begin
+        partner[link_a].up_request = 1;
+        run(offset);
+        packet = queue_packet(port, 3'd3, 2, fresh_flow(3'd3));
+      end
+      packet_next = queue_packet(port, 3'd5, 2, 57'(random.next()));
+      wait_start(port, packet, 400, link);
+      if (link != link_a) begin
+        bench_error($sformatf("vl 3 head at offset %0d sent on link %0d, only link %0d credits vl 3", offset, link,
+                              link_a));
+      end
+      wait_start(port, packet_next, 100, link);
+      wait_settled();
+    end
+
+    // First head of port p after a core reset: link p never credits its VL
+    for (int round = 0; round < 3; round++) begin
+      port = (link_a + round) % PORTS;
+      for (int k = 0; k < LINKS; k++) begin
+        partner[k].buffer[3] = k == port ? 0 : 64;
+      end
+      schedule_core_reset(cycle + 1, RESET_MIN_CYCLES + random.below(8));
+      run(core_reset_to - int'(cycle) + 1);
+      length = random.range(2, 8);
+      packet = queue_packet(port, 3'd3, length, 57'(random.next()));
+      wait_start(port, packet, SWEEP_CYCLES + 400, link);
+      if (link == port) begin
+        bench_error($sformatf("vl 3 head of port %0d sent on link %0d, which gives vl 3 no credit", port, link));
+      end
+      wait_settled();
+    end
+
+    // First head of port p after a core reset: the partner of link p is down
+    for (int k = 0; k < LINKS; k++) begin
+      partner[k].buffer[3] = 64;
+    end
+    for (int round = 0; round < 2; round++) begin
+      port = (link_a + 1 + 2 * round) % PORTS;
+      partner[port].up_request = 0;
+      schedule_core_reset(cycle + 1, RESET_MIN_CYCLES + random.below(8));
+      run(core_reset_to - int'(cycle) + 1);
+      length = random.range(2, 8);
+      packet = queue_packet(port, 3'd3, length, 57'(random.next()));
+      wait_start(port, packet, SWEEP_CYCLES + 400, link);
+      if (link == port) begin
+        bench_error($sformatf("vl 3 head of port %0d sent on link %0d, whose partner is down", port, link));
+      end
+      wait_settled();
+      partner[port].up_request = 1;
+      wait_running(port, 600);
+    end
+    wait_settled();
+    check_all_links();
+  endtask
+
+  // ==========================================================================
+  // Run: pause_share
+  // ==========================================================================
+
+  task automatic test_pause_share();
+    int link_x;
+    int vl;
+    int vl_free;
+    int port [2];
+    int first [2];
+    int last [2];
+    int link;
+    int packet;
+    int delay;
+    int offered;
+
+    for (int k = 0; k < LINKS; k++) begin
+      for (int v = 0; v < VLS; v++) begin
+        partner[k].buffer[v] = 128;
+      end
+    end
+    bring_up();
+
+    // VL v runs on link X alone, two ports offer it from the same edge
+    for (int round = 0; round < 4; round++) begin
+      link_x = (round + random.below(LINKS)) % LINKS;
+      vl = 4 + round;
+      vl_free = 4 + (round + 1 + random.below(3)) % 4;
+      port[0] = random.below(PORTS);
+      port[1] = (port[0] + 1 + random.below(PORTS - 1)) % PORTS;
+      for (int k = 0; k < LINKS; k++) begin
+        if (k != link_x) partner[k].request_pause(8'(1 << vl), 16'hFFFF);
+      end
+      run(PAUSE_MARGIN + 4);
+      offered = cycle;
+      for (int i = 0; i < 12; i++) begin
+        for (int j = 0; j < 2; j++) begin
+          packet = queue_packet(port[j], 3'(vl), 8, 57'(random.next()));
+          if (i == 0) first[j] = packet;
+        end
+      end
+      for (int j = 0; j < 2; j++) begin
+        last[j] = queue_packet(port[j], 3'(vl_free), 2, 57'(random.next()));
+      end
+
+      // Both ports at half rate on X, and the unpaused VL at once
+      for (int j = 0; j < 2; j++) begin
+        wait_start(port[j], last[j], 600, link);
+      end
+      for (int j = 0; j < 2; j++) begin
+        for (int n = first[j]; n < last[j]; n++) begin
+          if (board.packet_link[port[j]][n] != 3'(link_x)) begin
+            bench_error($sformatf("vl %0d packet %0d of port %0d sent on link %0d, vl %0d is paused there", vl, n,
+                                  port[j], board.packet_link[port[j]][n], vl));
+          end
+        end
+        delay = board.packet_start_time[port[j]][last[j]] - board.packet_accept_time[port[j]][last[j]];
+        $display("pause_share: ports %0d and %0d on link %0d, vl %0d of port %0d sent %0d cycles after its first flit, %0d after the first head",
+                 port[0], port[1], link_x, vl_free, port[j], delay, board.packet_start_time[port[j]][last[j]] - offered);
+        if (delay > UNPAUSED_DELAY) begin
+          bench_error($sformatf("vl %0d packet of port %0d sent %0d cycles after its first flit", vl_free, port[j], delay));
+        end
+      end
+      for (int k = 0; k < LINKS; k++) begin
+        partner[k].request_pause(8'(1 << vl), 16'd0);
+      end
+      wait_settled();
+    end
+    check_all_links();
+  endtask
+
+  // ==========================================================================
+  // Run: link_spread
+  // ==========================================================================
+
+  task automatic test_link_spread();
+    int  link_x;
+    int  vl;
+    int  first_port;
+    int  port;
+    int  count;
+    int  start;
+    real gbps;
+
+    for (int k = 0; k < LINKS; k++) begin
+      for (int v = 0; v < VLS; v++) begin
+        partner[k].buffer[v] = 128;
+      end
+    end
+    bring_up();
+
+    // Two, four and three ports gathered on link X by a pause of their VL
+    // on the other links, then the pause ends
+    for (int round = 0; round < 3; round++) begin
+      count = round == 0 ? 2 : (round == 1 ? 4 : 3);
+      vl = 4 + random.below(4);
+      link_x = random.below(LINKS);
+      first_port = random.below(PORTS);
+      for (int k = 0; k < LINKS; k++) begin
+        if (k != link_x) partner[k].request_pause(8'(1 << vl), 16'hFFFF);
+      end
+      run(PAUSE_MARGIN + 4);
+      start = cycle;
+      for (int i = 0; i < count; i++) begin
+        port = (first_port + i) % PORTS;
+        ingress[port].enable = 1;
+        ingress[port].vl_mask = 8'(1 << vl);
+        ingress[port].length_min = 8;
+        ingress[port].length_max = 8;
+        ingress[port].gap_permille = 0;
+        ingress[port].idle_permille = 0;
+        run(3);
+      end
+      run(start + 300 - int'(cycle));
+      for (int k = 0; k < LINKS; k++) begin
+        partner[k].request_pause(8'(1 << vl), 16'd0);
+      end
+      run(PAUSE_MARGIN + 4);
+      measure(2000, gbps);
+      $display("link_spread: %0d ports of vl %0d gathered on link %0d, %0.1f Gb/s, longest idle stretches %p", count,
+               vl, link_x, gbps, window_idle_longest);
+      check_spread($sformatf("%0d ports gathered on link %0d", count, link_x));
+      traffic(0);
+      wait_settled();
+    end
+
+    // Partners of 16 to 48 slots for each of VLs 4 to 7, 8-flit packets
+    restart_small_partners();
+    traffic(1, 8'hF0, 8, 8, 0, 0);
+    measure(SPREAD_CYCLES, gbps);
+    $display("link_spread: partners of 16 to 48 slots, %0.1f Gb/s, longest idle stretches %p", gbps,
+             window_idle_longest);
+    check_spread("partners of 16 to 48 slots");
+    traffic(0);
+    wait_settled();
+    check_all_links();
+  endtask
+
+  // ==========================================================================
+  // Run: timeout_lower
+  // ==========================================================================
+
+  task automatic test_timeout_lower();
+    int          held;
+    int          waited;
+    int          written;
+    int          first_link;
+    int          link;
+    int          starts;
+    logic [15:0] timeout;
+
+    bring_up();
+
+    // Flits unacknowledged on every link for longer than the ACK_TIMEOUT
+    // about to be written, below the value in force or with timeouts off
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        timeout = (k + round) % LINKS == 0 ? 16'd0 : 16'(random.range(1500, 3000));
+        write_register(link_address(k, LINK_ACK_TIMEOUT), {16'd0, timeout});
+        partner[k].ack_hold = 1;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 4; i++) begin
+          void'(queue_packet(p, 3'(4 + i), 8, 57'(random.next())));
+        end
+      end
+      wait_ingress_idle();
+      run(20);
+      for (int k = 0; k < LINKS; k++) begin
+        if (partner[k].unacked() == 0) begin
+          bench_error($sformatf("link %0d sent no flit ahead of the timeout case", k));
+        end
+      end
+      held = cycle;
+      run(random.range(300, 1200));
+
+      first_link = random.below(LINKS);
+      for (int i = 0; i < LINKS; i++) begin
+        link = (first_link + i) % LINKS;
+        starts = partner[link].replay_starts;
+        waited = int'(cycle) - held;
+        timeout = 16'(random.range(20, 200));
+
+        // Either value may be in force while the write is on its way
+        partner[link].ack_timeout = int'(timeout);
+        write_register(link_address(link, LINK_ACK_TIMEOUT), {16'd0, timeout});
+        written = cycle;
+        while (partner[link].replay_starts == starts && int'(cycle) - written < TIMEOUT_REPLAY_DELAY) begin
+          step();
+        end
+        $display("timeout_lower: link %0d, ACK_TIMEOUT %0d written after %0d cycles or more without acknowledgment, replay %0d cycles after the response",
+                 link, timeout, waited, int'(cycle) - written);
+        if (partner[link].replay_starts == starts) begin
+          bench_error($sformatf("link %0d: no replay within %0d cycles of ACK_TIMEOUT %0d, written after %0d cycles or more without acknowledgment",
+                                link, TIMEOUT_REPLAY_DELAY, timeout, waited));
+        end
+      end
+      for (int k = 0; k < LINKS; k++) begin
+        partner[k].ack_hold = 0;
+      end
+      wait_settled();
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      write_register(link_address(k, LINK_ACK_TIMEOUT), 32'h0000_0400);
+    end
+    check_all_links();
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -2618,6 +3034,11 @@ module gyre_ltx_tb;
       "regs":       test_regs();
       "protocol":   test_protocol();
       "counters":   test_counters();
+      "ordered_refused": test_ordered_refused();
+      "pause_share":     test_pause_share();
+      "link_spread":     test_link_spread();
+      "timeout_lower":   test_timeout_lower();
+      "mends":           test_mends();
       default:      bench_error($sformatf("unknown test %s", test_name));
     endcase
     if (board.outstanding() != 0) begin

@@ -28,6 +28,20 @@ package ltx_ref_pkg;
   localparam int TIMEOUT_MARGIN   = 8;
   localparam int SWEEP_SLACK      = 16;
 
+  // Grant of an 8-flit packet to the grant that its last credit allows, for
+  // a partner that frees a slot at once: 5 edges to the link pins, 7 more
+  // flits, 2 in the partner, 4 back to the counter and 3 through the pick
+  localparam int CREDIT_ROUND_TRIP = 21;
+
+  // Partner reset: revk_up low for longer than the bench's link round trip,
+  // and long enough for the stop to reach the allocator
+  localparam int PARTNER_RESET_CYCLES = 24;
+
+  // Directed cases
+  localparam int UNPAUSED_DELAY       = 48;
+  localparam int SPREAD_CYCLES        = 6000;
+  localparam int TIMEOUT_REPLAY_DELAY = 16;
+
   // Register map
   localparam logic [31:0] ID_VALUE          = 32'h4C54_5801;
   localparam logic [11:0] ADDR_ID           = 12'h000;

@@ -3,8 +3,8 @@
 # ============================================================================
 #
 # Times in ps, loads in fF.  The ECO rounds and their sign-off read this copy
-# at 941.2 ps.  Each port budget is the larger of the specification's share
-# (section 7.4) and the first bin's, so no budget is looser than either.
+# at 941.2 ps.  Each port budget is the same share of the period as in the
+# first bin.
 
 if {![info exists clock_period_ps]} {
   set clock_period_ps 941.2

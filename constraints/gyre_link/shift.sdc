@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # Times in ps, loads in fF.  Shift runs at 100 MHz with every port budget at
-# 40% of the period.
+# 45.156% of the period.
 
 set period 10000
 

@@ -36,6 +36,10 @@ proc iterm_of_pin {block name} {
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
+  # The router prints bus-like instance names without the database's escapes
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   if {$slash < 0 || $inst eq "NULL"} {
     error "eco: no instance for pin $name"
   }

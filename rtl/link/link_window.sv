@@ -61,9 +61,11 @@ module link_window (
     assign replay_active  = replaying && (replay_pointer != next_seq);
     assign replay_address = replay_pointer[7:0];
 
-    // Acknowledgment timeout, counted outside a replay
+    // Acknowledgment timeout, counted outside a replay. The count stops at
+    // its largest value, and fires at or above ACK_TIMEOUT, so a value
+    // written below the cycles already waited replays at once.
     assign timer_counting = running && !replay_active && (unacked != 9'd0);
-    assign timeout_fired  = timer_counting && (ack_timeout != 16'd0) && (timer == ack_timeout);
+    assign timeout_fired  = timer_counting && (ack_timeout != 16'd0) && (timer >= ack_timeout);
     assign replay_trigger = nak_accepted | timeout_fired;
 
     always_ff @(posedge clk) begin
@@ -71,7 +73,9 @@ module link_window (
             timer <= 16'd0;
         end
         else if (timer_counting && !timeout_fired && !ack_accepted) begin
-            timer <= timer + 16'd1;
+            if (timer != 16'hFFFF) begin
+                timer <= timer + 16'd1;
+            end
         end
         else begin
             timer <= 16'd0;

@@ -89,6 +89,14 @@ module ltx_datapath (
   logic [3:0][2:0]       f2_vl;
   logic [3:0][3:0]       f2_length;
   logic [3:0][1:0]       f2_bucket_link;
+  logic [3:0][7:0]       f2_row;
+  logic [3:0][1:0]       f2_bucket;
+  logic [3:0]            f2_fresh;
+  logic [3:0]            relink;
+  logic [3:0][7:0]       relink_row;
+  logic [3:0][1:0]       relink_bucket;
+  logic [3:0]            relink_free;
+  logic [3:0]            front_link_clear;
 
   // Head queues
   logic [3:0]            request;
@@ -110,6 +118,7 @@ module ltx_datapath (
   logic [3:0][1:0]       own_best;
   logic [3:0][1:0]       assign_link;
   logic [3:0][7:0]       guard_clear;
+  logic [3:0][7:0]       link_clear;
 
   // Allocator and crossbar
   logic [3:0]            port_granted;
@@ -260,7 +269,15 @@ module ltx_datapath (
       .f2_ordered         (f2_ordered[p]),
       .f2_vl              (f2_vl[p]),
       .f2_length          (f2_length[p]),
-      .f2_bucket_link     (f2_bucket_link[p])
+      .f2_bucket_link     (f2_bucket_link[p]),
+      .f2_row             (f2_row[p]),
+      .f2_bucket          (f2_bucket[p]),
+      .f2_fresh           (f2_fresh[p]),
+      .relink             (relink[p]),
+      .relink_row         (relink_row[p]),
+      .relink_bucket      (relink_bucket[p]),
+      .relink_link        (assign_link[p]),
+      .relink_free        (relink_free[p])
     );
 
     ltx_head_queue u_queue (
@@ -269,6 +286,9 @@ module ltx_datapath (
       .enqueue         (f2_valid[p]),
       .enqueue_link    (f2_bucket_link[p]),
       .enqueue_vl      (f2_vl[p]),
+      .enqueue_row     (f2_row[p]),
+      .enqueue_bucket  (f2_bucket[p]),
+      .enqueue_fresh   (f2_fresh[p]),
       .enqueue_length  (f2_length[p]),
       .enqueue_ordered (f2_ordered[p]),
       .granted         (port_granted[p]),
@@ -278,6 +298,11 @@ module ltx_datapath (
       .pick_link       (assign_link[p]),
       .request         (request[p]),
       .repick          (repick[p]),
+      .front_link_clear (front_link_clear[p]),
+      .relink_free     (relink_free[p]),
+      .relink          (relink[p]),
+      .relink_row      (relink_row[p]),
+      .relink_bucket   (relink_bucket[p]),
       .front_vl_select (front_vl_select[p]),
       .count           (queue_count[p]),
       .entry_valid     (queue_valid[p]),
@@ -285,6 +310,9 @@ module ltx_datapath (
       .entry_vl        (queue_vl[p]),
       .entry_length    (queue_length[p])
     );
+
+    // The front head's link holds no granted flit of the head's VL
+    assign front_link_clear[p] = |(front_vl_select[p] & link_clear[queue_link[p][0]]);
 
     // The port's one ranking per cycle serves a head that is admitted in
     // this cycle first. Only an unordered head, or a refused one, goes on to
@@ -334,7 +362,8 @@ module ltx_datapath (
     .queue_valid    (queue_valid),
     .queue_link     (queue_link),
     .queue_vl       (queue_vl),
-    .guard_clear    (guard_clear)
+    .guard_clear    (guard_clear),
+    .link_clear     (link_clear)
   );
 
   logic [3:0][1:0] request_link;

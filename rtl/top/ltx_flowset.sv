@@ -31,7 +31,18 @@ module ltx_flowset (
   output logic            f2_ordered,
   output logic [2:0]      f2_vl,
   output logic [3:0]      f2_length,
-  output logic [1:0]      f2_bucket_link
+  output logic [1:0]      f2_bucket_link,
+  output logic [7:0]      f2_row,
+  output logic [1:0]      f2_bucket,
+  output logic            f2_fresh,
+
+  // An ordered head of the port that picked a new link after a refusal:
+  // its bucket takes that link. One such change is held at a time.
+  input  logic            relink,
+  input  logic [7:0]      relink_row,
+  input  logic [1:0]      relink_bucket,
+  input  logic [1:0]      relink_link,
+  output logic            relink_free
 );
 
   // ==========================================================================
@@ -61,20 +72,33 @@ module ltx_flowset (
 
   assign head_row = {head_vl, hash[6:2]};
 
-  // SRAM write of F2 blocks the read, so a head waits in F1 behind it.
-  // Two heads may wait for the allocator, counting the one in F2.
-  assign admit_ready = ~sweep_busy & ~f2_valid & (queue_count <= 2'd1);
+  // Bucket change held for the table: valid, row, bucket and link, and the
+  // write-back of that change when no head of the row writes it first
+  logic       redirect_valid;
+  logic [7:0] redirect_row;
+  logic [1:0] redirect_bucket;
+  logic [1:0] redirect_link;
+  logic       writeback_read;
+  logic       writeback_write;
 
-  // Admission at the next edge, judged without this edge's grants
-  assign admit_sure = ~sweep_busy & ~admit
+  assign relink_free = ~redirect_valid;
+
+  // SRAM write of F2 blocks the read, so a head waits in F1 behind it, as
+  // it does behind the write-back of a bucket change. Two heads may wait
+  // for the allocator, counting the one in F2.
+  assign admit_ready = ~sweep_busy & ~f2_valid & ~writeback_write & (queue_count <= 2'd1);
+
+  // Admission at the next edge, judged without this edge's grants. A held
+  // bucket change may take the table at the next edge.
+  assign admit_sure = ~sweep_busy & ~admit & ~redirect_valid
                     & (({1'b0, queue_count} + {2'b00, f2_valid}) <= 3'd1);
 
   // ==========================================================================
   // F2 registers
   // ==========================================================================
 
-  logic [7:0]  f2_row;
-  logic [1:0]  f2_bucket;
+  logic [3:0]  f2_redirect;
+  logic [1:0]  f2_redirect_link;
   logic [12:0] f2_window_low;
   logic        f2_window_wraps;
   logic [3:0]  f2_guard;
@@ -98,6 +122,11 @@ module ltx_flowset (
       f2_window_low   <= window_low;
       f2_window_wraps <= window_wraps;
       f2_pick         <= own_best;
+      for (int b = 0; b < 4; b++) begin
+        f2_redirect[b] <= (redirect_valid & (redirect_row == head_row) & (redirect_bucket == b[1:0]))
+                        | (relink & (relink_row == head_row) & (relink_bucket == b[1:0]));
+      end
+      f2_redirect_link <= relink ? relink_link : redirect_link;
       for (int j = 0; j < 4; j++) begin
         f2_guard[j] <= guard_clear[j][head_vl];
       end
@@ -118,6 +147,13 @@ module ltx_flowset (
 
   assign f2_write = f2_valid & f2_ordered;
 
+  logic [63:0] writeback_row;
+
+  // The write-back reads the row in a cycle in which the table is free and
+  // writes it at the next edge, when no head can be admitted
+  assign writeback_read = redirect_valid & ~writeback_write & ~sweep_busy & ~f2_write
+                        & ~(admit & head_ordered);
+
   always_comb begin
     ram_enable     = 1'b0;
     ram_write      = 1'b0;
@@ -132,8 +168,16 @@ module ltx_flowset (
       ram_enable  = 1'b1;
       ram_write   = 1'b1;
       ram_address = f2_row;
+    end else if (writeback_write) begin
+      ram_enable     = 1'b1;
+      ram_write      = 1'b1;
+      ram_address    = redirect_row;
+      ram_write_data = writeback_row;
     end else if (admit && head_ordered) begin
       ram_enable = 1'b1;
+    end else if (writeback_read) begin
+      ram_enable  = 1'b1;
+      ram_address = redirect_row;
     end
   end
 
@@ -158,14 +202,29 @@ module ltx_flowset (
   logic [3:0]      bucket_move;
   logic [3:0][1:0] bucket_new_link;
 
+  // The held bucket change stands in for the table's content of its bucket.
+  // Its match is registered with the head, to keep the compare off the
+  // SRAM-to-SRAM path. Such a bucket does not move, because the head's
+  // guard may have been read before the flow's queued head took the link.
+  logic [63:0] table_row;
+
+  always_comb begin
+    table_row = ram_read_data;
+    for (int b = 0; b < 4; b++) begin
+      if (f2_redirect[b]) begin
+        table_row[16*b + 13 +: 3] = {1'b1, f2_redirect_link};
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic [12:0] last_seen;
       logic        at_or_after_low;
       logic        at_or_before_now;
-      last_seen        = ram_read_data[16*b +: 13];
-      bucket_valid[b]  = ram_read_data[16*b + 15];
-      bucket_link[b]   = ram_read_data[16*b + 13 +: 2];
+      last_seen        = table_row[16*b +: 13];
+      bucket_valid[b]  = table_row[16*b + 15];
+      bucket_link[b]   = table_row[16*b + 13 +: 2];
       at_or_after_low  = (last_seen >= f2_window_low);
       at_or_before_now = (last_seen <= now);
       if (f2_window_wraps) begin
@@ -173,7 +232,7 @@ module ltx_flowset (
       end else begin
         bucket_recent[b] = at_or_after_low & at_or_before_now;
       end
-      bucket_move[b]     = ~bucket_valid[b] | (~bucket_recent[b] & f2_guard[bucket_link[b]]);
+      bucket_move[b]     = ~f2_redirect[b] & (~bucket_valid[b] | (~bucket_recent[b] & f2_guard[bucket_link[b]]));
       bucket_new_link[b] = bucket_move[b] ? f2_pick : bucket_link[b];
     end
   end
@@ -184,11 +243,47 @@ module ltx_flowset (
       if (f2_bucket == b[1:0]) begin
         merged_row[16*b +: 16] = {1'b1, bucket_new_link[b], now};
       end else begin
-        merged_row[16*b +: 16] = ram_read_data[16*b +: 16];
+        merged_row[16*b +: 16] = table_row[16*b +: 16];
       end
     end
   end
 
   assign f2_bucket_link = bucket_new_link[f2_bucket];
+
+  // The head's flow holds nothing on any link: it moved, or its bucket was
+  // invalid
+  assign f2_fresh = bucket_move[f2_bucket];
+
+  // ==========================================================================
+  // Bucket change after a refusal
+  // ==========================================================================
+
+  // The row read by the write-back, with the bucket changed
+  always_comb begin
+    writeback_row = ram_read_data;
+    writeback_row[16*redirect_bucket + 13 +: 3] = {1'b1, redirect_link};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || sweep_busy) begin
+      redirect_valid  <= 1'b0;
+      writeback_write <= 1'b0;
+    end else begin
+      writeback_write <= writeback_read;
+      if (relink) begin
+        redirect_valid <= 1'b1;
+      end else if (writeback_write || (f2_write && (f2_row == redirect_row))) begin
+        redirect_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (relink) begin
+      redirect_row    <= relink_row;
+      redirect_bucket <= relink_bucket;
+      redirect_link   <= relink_link;
+    end
+  end
 
 endmodule

@@ -18,7 +18,10 @@ module ltx_guard (
   input  logic [3:0][1:0][1:0] queue_link,
   input  logic [3:0][1:0][2:0] queue_vl,
 
-  output logic [3:0][7:0]      guard_clear
+  output logic [3:0][7:0]      guard_clear,
+
+  // The link holds no granted flit of the VL, queued heads aside
+  output logic [3:0][7:0]      link_clear
 );
 
   // The busy report is registered here as the free report is by the
@@ -45,7 +48,8 @@ module ltx_guard (
             queued = queued | (queue_valid[p][e] & (queue_link[p][e] == k[1:0]) & (queue_vl[p][e] == v[2:0]));
           end
         end
-        guard_clear[k][v] = occupancy_zero[k][v] & ~last_grant_vl[k][v] & ~busy_q[k][v] & ~queued;
+        link_clear[k][v]  = occupancy_zero[k][v] & ~last_grant_vl[k][v] & ~busy_q[k][v];
+        guard_clear[k][v] = link_clear[k][v] & ~queued;
       end
     end
   end

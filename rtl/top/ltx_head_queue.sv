@@ -12,6 +12,9 @@ module ltx_head_queue (
   input  logic [2:0]      enqueue_vl,
   input  logic [3:0]      enqueue_length,
   input  logic            enqueue_ordered,
+  input  logic [7:0]      enqueue_row,
+  input  logic [1:0]      enqueue_bucket,
+  input  logic            enqueue_fresh,
 
   // Allocator and pick
   input  logic            granted,
@@ -21,6 +24,15 @@ module ltx_head_queue (
   input  logic [1:0]      pick_link,
   output logic            request,
   output logic            repick,
+
+  // The front head's link holds no granted flit of its VL
+  input  logic            front_link_clear,
+
+  // Bucket change of an ordered front head that picked a new link
+  input  logic            relink_free,
+  output logic            relink,
+  output logic [7:0]      relink_row,
+  output logic [1:0]      relink_bucket,
 
   // Front VL, one-hot for the allocator
   output logic [7:0]      front_vl_select,
@@ -33,20 +45,38 @@ module ltx_head_queue (
   output logic [1:0][3:0] entry_length
 );
 
-  logic [1:0] ordered_q;
-  logic       refused_q;
-  logic       repicking_q;
+  logic [1:0]      ordered_q;
+  logic [1:0][7:0] row_q;
+  logic [1:0][1:0] bucket_q;
+  logic [1:0]      fresh_q;
+  logic            refused_q;
+  logic            repicking_q;
 
-  // A refused unordered head is ranked again in a cycle in which the port
-  // has no new head, and takes the assigned link one cycle later. It does
-  // not request from the refusal until then, so the request does not wait
-  // on the admission of a new head, which is late in the cycle. A head that
-  // the allocator holds as blocked drops an earlier refusal.
+  // A refused head is ranked again in a cycle in which the port has no new
+  // head, and takes the assigned link one cycle later. It does not request
+  // from the refusal until then, so the request does not wait on the
+  // admission of a new head, which is late in the cycle. A head that the
+  // allocator holds as blocked drops an earlier refusal. An ordered head
+  // picks again only while its flow holds nothing on its link: it moved or
+  // found its bucket invalid, or the link holds no granted flit of its VL.
+  // Its bucket then takes the new link, and so does the head behind it if
+  // it is of the same bucket, so the flow moves as a whole.
   logic awaiting_pick;
+  logic may_move;
 
-  assign awaiting_pick = entry_valid[0] & refused_q & ~ordered_q[0] & ~held;
+  assign may_move      = ~ordered_q[0] | ((fresh_q[0] | front_link_clear) & relink_free);
+  assign awaiting_pick = entry_valid[0] & refused_q & may_move & ~held;
   assign repick        = awaiting_pick & ~head_present & ~repicking_q;
   assign request       = entry_valid[0] & ~awaiting_pick & ~repicking_q;
+
+  // The ordered head takes its new link in the cycle after its pick; it is
+  // neither granted nor shifted in that cycle, since it does not request
+  logic same_bucket;
+
+  assign relink        = repicking_q & ordered_q[0];
+  assign relink_row    = row_q[0];
+  assign relink_bucket = bucket_q[0];
+  assign same_bucket   = entry_valid[1] & ordered_q[1] & (row_q[1] == row_q[0]) & (bucket_q[1] == bucket_q[0]);
 
   assign count = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
 
@@ -98,6 +128,7 @@ module ltx_head_queue (
   logic [1:0] front_link_other;
   logic       front_takes_pick;
   logic       back_takes_pick;
+  logic       back_follows;
 
   assign front_from_back    = shift & entry_valid[1];
   assign front_from_enqueue = shift & ~entry_valid[1] & enqueue;
@@ -105,7 +136,8 @@ module ltx_head_queue (
 
   assign front_link_other = front_from_back ? entry_link[1] : (front_from_enqueue ? enqueue_link : entry_link[0]);
   assign front_takes_pick = (front_from_enqueue & ~enqueue_ordered) | (~shift & repicking_q);
-  assign back_takes_pick  = ~enqueue_ordered;
+  assign back_takes_pick  = ~back_from_enqueue | ~enqueue_ordered;
+  assign back_follows     = relink & same_bucket & ~back_from_enqueue;
 
   always_ff @(posedge clk) begin
     entry_link[0] <= front_takes_pick ? pick_link : front_link_other;
@@ -113,16 +145,27 @@ module ltx_head_queue (
       entry_vl[0]     <= entry_vl[1];
       entry_length[0] <= entry_length[1];
       ordered_q[0]    <= ordered_q[1];
+      row_q[0]        <= row_q[1];
+      bucket_q[0]     <= bucket_q[1];
+      fresh_q[0]      <= fresh_q[1];
     end else if (front_from_enqueue) begin
       entry_vl[0]     <= enqueue_vl;
       entry_length[0] <= enqueue_length;
       ordered_q[0]    <= enqueue_ordered;
+      row_q[0]        <= enqueue_row;
+      bucket_q[0]     <= enqueue_bucket;
+      fresh_q[0]      <= enqueue_fresh;
+    end
+    if (back_from_enqueue || back_follows) begin
+      entry_link[1] <= back_takes_pick ? pick_link : enqueue_link;
     end
     if (back_from_enqueue) begin
-      entry_link[1]   <= back_takes_pick ? pick_link : enqueue_link;
       entry_vl[1]     <= enqueue_vl;
       entry_length[1] <= enqueue_length;
       ordered_q[1]    <= enqueue_ordered;
+      row_q[1]        <= enqueue_row;
+      bucket_q[1]     <= enqueue_bucket;
+      fresh_q[1]      <= enqueue_fresh;
     end
   end
 
@@ -145,5 +188,9 @@ module ltx_head_queue (
 
   grant_needs_request : assert property (@(posedge clk) disable iff (!rst_core_n || !checks_on)
     ~granted | request);
+
+  // A new link is taken only by a head that does not request in that cycle
+  relink_not_granted : assert property (@(posedge clk) disable iff (!rst_core_n || !checks_on)
+    ~relink | (~granted & ~enqueue));
 
 endmodule

@@ -99,16 +99,16 @@ module ltx_pick (
   logic [3:0] earlier_picked_q;
 
   // Order of the links for each port, as one key per link: a link that
-  // runs and has credited the VL, then one that did not refuse the head,
-  // then more usable credit, counted only up to the head's length. Among
-  // links that can take the whole packet, the port's current link comes
-  // first, because it is free in the cycle in which the port is, then a
-  // link that no other port streams on or waits for, then one not picked at
-  // the last two edges, then the link nearest the port's index. The usable
-  // credit does not yet show picks of the last two edges. The current link
-  // is judged on credit alone: its egress slots are taken by the port's own
-  // packet, and the slot loop frees them by the time the next head is
-  // granted.
+  // runs, has credited the VL and does not pause it, then one that did not
+  // refuse the head, then more usable credit, counted only up to the head's
+  // length. Among links that can take the whole packet, a link that no
+  // other port streams on or waits for comes first, then the port's current
+  // link, because it is free in the cycle in which the port is, then one
+  // not picked at the last two edges, then the link nearest the port's
+  // index. The usable credit does not yet show picks of the last two edges.
+  // The current link is judged on credit alone: its egress slots are taken
+  // by the port's own packet, and the slot loop frees them by the time the
+  // next head is granted.
   logic [3:0][3:0][15:0] link_key;
   logic [3:0][3:0][3:0]  beats;
 
@@ -144,7 +144,7 @@ module ltx_pick (
         end
         short_key      = enough ? 7'd0 : {~usable[6], usable[5:0]};
         distance       = 2'(a - p);
-        link_key[p][a] = {live, ~rank_exclude[p][a], enough, short_key, rank_current[p][a], ~rank_busy[p][a],
+        link_key[p][a] = {live, ~rank_exclude[p][a], enough, short_key, ~rank_busy[p][a], rank_current[p][a],
                           ~last_picked_q[a], ~earlier_picked_q[a], ~distance};
         move_key[p][a] = {live, ~rank_exclude[p][a], ~last_picked_q[a], ~earlier_picked_q[a],
                           ~usable[6], usable[5:0], ~distance};
@@ -180,10 +180,33 @@ module ltx_pick (
     end
   end
 
+  // Links that lose to another link of the port in keys 1 to 3: not live,
+  // or refused the head, or unable to take the whole packet, while another
+  // link is better in that. The port's best link over all keys.
+  logic [3:0][3:0] inferior;
+  logic [3:0][3:0] best_all;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 0; a < 4; a++) begin
+        inferior[p][a] = 1'b0;
+        best_all[p][a] = 1'b1;
+        for (int b = 0; b < 4; b++) begin
+          if (b != a) begin
+            inferior[p][a] = inferior[p][a] | (link_key[p][b][15:13] > link_key[p][a][15:13]);
+            best_all[p][a] = best_all[p][a] & beats[p][a][b];
+          end
+        end
+      end
+    end
+  end
+
   // Ranking register: the order of each taken candidate and its live links
   logic [3:0]           assign_valid;
   logic [3:0][3:0][3:0] order_q;
   logic [3:0][3:0]      order_live_q;
+  logic [3:0][3:0]      inferior_q;
+  logic [3:0][3:0]      best_all_q;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -196,7 +219,9 @@ module ltx_pick (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (rank_take[p]) begin
-        order_q[p] <= beats[p];
+        order_q[p]    <= beats[p];
+        inferior_q[p] <= inferior[p];
+        best_all_q[p] <= best_all[p];
         for (int a = 0; a < 4; a++) begin
           order_live_q[p][a] <= link_key[p][a][15];
         end
@@ -211,7 +236,10 @@ module ltx_pick (
   // In rotation order, each waiting port takes its best link that no port
   // ahead took. A link picked at the last edge is left out while enough
   // other running links remain, which is known from counts alone, so the
-  // chain of ports carries only the taken links.
+  // chain of ports carries only the taken links. Where that link loses to
+  // the port's best link in keys 1 to 3, the port shares its best link with
+  // the head ahead that took it instead. The chain still marks the link
+  // that it passed over, which keeps the chain as short as before.
   logic [1:0] rotation_q;
 
   logic [3:0][3:0] spare_live;
@@ -249,7 +277,7 @@ module ltx_pick (
         if (!assign_valid[p]) begin
           best = 4'd0;
         end
-        choice[r][p] = best;
+        choice[r][p] = ((best & inferior_q[p]) != 4'd0) ? best_all_q[p] : best;
         taken = taken | best;
         ahead = ahead + 3'(assign_valid[p]);
       end
