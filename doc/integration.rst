@@ -206,7 +206,14 @@ Partition ports                           Share
 Every port in shift mode                  45.156%
 ========================================  ===========
 
-The partition's second-bin database signs off at 941.2 ps with setup
+The figures of this section are release 1.0's, on the RTL before the
+mends of the pick and the timeout (Gyre-LTX Specification, section 2.1.4).
+On the mended RTL, the partition signs off at 980.4 ps with setup +28.7 ps
+and hold +12.1 ps, and at 941.2 ps with setup +7.2 ps and no instance
+touched (run mend_1 of the Gyre-LTX Run Register). The top on the mended
+RTL is not yet signed off in either bin.
+
+Release 1.0's second-bin partition signs off at 941.2 ps with setup
 +29.9 ps at the slow corner and hold +5.6 ps at the fast corner, with no
 instance touched (runs signoff_1 and signoff_2 of the Gyre-LTX Run
 Register). Its hold margin at the ports is that of the first bin, so the

@@ -73,6 +73,12 @@ spares_1 (941.2 ps)           gyre_link   sign-off   +20.0       0           +7.
 spares_1                      gyre_ltx    groute     -29.1       -64.7       -34.5   0         n/r     96,097 die
 spares_1 (routed)             gyre_ltx    route      -35.7       n/a         -19.2   0         0       96,097 die
 spares_1 (post-route)         gyre_ltx    route      +6.8        n/a         +2.6    0         0       96,097 die
+mend_1                        gyre_link   sign-off   +28.7       0           +12.1   0         0       11,268 die
+mend_1 (941.2 ps)             gyre_link   sign-off   +7.2        0           +12.1   0         0       11,268 die
+mend_1                        gyre_ltx    groute     -95.6       -201.5      -55.7   0         n/r     96,097 die
+mend_1 (routed)               gyre_ltx    route      -36.4       n/a         -26.9   0         0       96,097 die
+mend_1 (post-route)           gyre_ltx    route      -23.5       n/a         +2.1    0         0       96,097 die
+mend_1                        gyre_ltx    sign-off   -35.9       -62.6       +5.1    0         0       96,097 die
 ============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and
@@ -136,3 +142,10 @@ adds spare cells to both levels (runs/link_spares.rst and
 runs/top_spares.rst); the partition's rows are its sign-off in both bins,
 and the top's its global route and the post-route stage's judging
 sessions on the routed database and after its one pass.
+The mend_1 rows come from the development run of the RTL with the pick and
+timeout mends (runs/mend_1.rst), on the flow with spare cells. The
+partition's rows are its sign-off in both bins. The top's are its global
+route and the post-route stage's judging sessions on the routed database
+and after its third and last pass, where two functional paths from a
+partition's scan outputs to the block's ports still miss setup, and the
+last its sign-off (SIGNOFF FAIL on those paths and on seven slew misses).

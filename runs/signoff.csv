@@ -1,37 +1,39 @@
 name,figure,value
-gyre_link,bench_cycles,8782
+gyre_link,bench_cycles,11474
 gyre_link,bench_throughput_gbps,1088.2
 gyre_link,bench_throughput_paused_gbps,1088.2
+gyre_link,bench_throughput_spread_gbps,1073.3
 gyre_link,bench_throughput_unordered_gbps,1088.2
-gyre_link,cell_area_um2,1924.27
+gyre_link,cell_area_um2,1917.88
 gyre_link,core_area_um2,10807.9
 gyre_link,die_area_um2,11267.4
 gyre_link,excepted_endpoints,0
 gyre_link,exceptions,4
-gyre_link,hold_slack_ns,0.007299
+gyre_link,hold_slack_ns,0.012128
 gyre_link,period_ns,0.98
-gyre_link,power_mw,62.8512
-gyre_link,setup_slack_ns,0.033559
-gyre_link,synth_cells,11324
+gyre_link,power_mw,63.1077
+gyre_link,setup_slack_ns,0.02871
+gyre_link,synth_cells,11168
 gyre_link,timed_endpoints,9482
-gyre_link,wire_length_um,102757
-gyre_link_eco,bench_cycles,8782
+gyre_link,wire_length_um,102947
+gyre_link_eco,bench_cycles,11474
 gyre_link_eco,bench_throughput_gbps,1088.2
 gyre_link_eco,bench_throughput_paused_gbps,1088.2
+gyre_link_eco,bench_throughput_spread_gbps,1073.3
 gyre_link_eco,bench_throughput_unordered_gbps,1088.2
-gyre_link_eco,cell_area_um2,1924.27
+gyre_link_eco,cell_area_um2,1917.88
 gyre_link_eco,core_area_um2,10807.9
 gyre_link_eco,die_area_um2,11267.4
 gyre_link_eco,eco_touched_pct,0
 gyre_link_eco,excepted_endpoints,0
 gyre_link_eco,exceptions,4
-gyre_link_eco,hold_slack_ns,0.007299
+gyre_link_eco,hold_slack_ns,0.012128
 gyre_link_eco,period_ns,0.9412
-gyre_link_eco,power_mw,64.3814
-gyre_link_eco,setup_slack_ns,0.019979
-gyre_link_eco,synth_cells,11324
+gyre_link_eco,power_mw,64.6483
+gyre_link_eco,setup_slack_ns,0.007159
+gyre_link_eco,synth_cells,11168
 gyre_link_eco,timed_endpoints,9482
-gyre_link_eco,wire_length_um,102757
+gyre_link_eco,wire_length_um,102947
 gyre_ltx,bench_cycles,8782
 gyre_ltx,bench_throughput_gbps,1088.2
 gyre_ltx,bench_throughput_paused_gbps,1088.2

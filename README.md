@@ -10,102 +10,73 @@ and CRC-32, and keep a 256-flit replay buffer. Registers are reached over
 AXI4-Lite. The block is designed for 1.02 GHz in its first speed bin and
 1.0625 GHz after timing ECO.
 
-![Top level with its four partitions, routed (runs signoff_2 and signoff_4, whose pictures of the final database are the same file; power grid, fill and wires on M6 and above hidden)](runs/pictures/signoff_2_top.png)
+The RTL of main holds four mends of the adaptive pick and the
+acknowledgment timeout (Gyre-LTX Specification, section 2.1.4; Gyre-LTX
+Interface and Register Guide, section 4.5). A refused ordered head picks a
+new link when its flow holds nothing on its link, and its bucket follows; a
+head shares a taken link rather than take one that is paused or short of
+credit; a link that no other port uses ranks above the port's current link;
+and the timeout fires at or above `ACK_TIMEOUT`. The testbench's run
+`mends` fails on the RTL before them and passes on main, and the flowset
+pipeline model checks the new pick (Gyre-LTX Protocol Models, section 5.3).
 
-The first speed bin is **signed off** at both levels: run signoff_2, one
-`make signoff RECORD=--record` begun on an empty build folder, gives
-`SIGNOFF PASS gyre_link`, `SIGNOFF PASS gyre_link_eco` and
-`SIGNOFF PASS gyre_ltx` (980.4 ps), flat timing passes in both modes at
-every corner, and every own script passes (Run signoff_2, section 6).
-RTL freeze is declared at commit `cbbf34f`. The run's stages ran at commits
-`68af4b5` (every stage of both levels up to the top's detailed route) and
-`5866f46` (the top's post-route stage, final database and views, and the
-top's sign-off); the run went on in the same folder across sessions, and its
-top sign-off step was run by hand with 12 jobs in place of the script's 4
-(the record says so). The **second bin** (941.2 ps, 1.0625 GHz) is
-**signed off** at both levels by timing ECO on those routed databases: the
-partition needs no change (`SIGNOFF PASS gyre_link_eco`), and the top,
-after five ECO rounds that touched 820 instances (1.33%), gives
-`SIGNOFF PASS gyre_ltx_eco` with the release bars (setup +3.7 ps, hold
-+7.6 ps; top_eco record, section 13); flat timing, the scan flush and the
-targets pass on the second-bin databases too (the four-state simulation
-reads the synthesized netlist that both bins share). With the release bars
-(`signoff run ... --release`), all four configurations pass on run
-signoff_2's databases (Run signoff_2, section 8, and top_eco record,
-section 13). Release 1.0 is
-commit `8e721f5`. Its release run, signoff_4, began as one
-`make signoff RECORD=--record` on a clean clone with an empty build folder
-and built both levels to GDS in both bins; `signoff run ... --release`
-passed on all four configurations of its databases, and the own scripts and
-flat timing passed on both bins. Every figure of that run equals run
-signoff_2's. Its stages ran at `e18cf28`, whose inputs to every stage and
-sign-off configuration are those of `8e721f5` (the two differ in the order
-of `scripts/signoff.sh` only). The first `make signoff` of that run was
-stopped when a round's detailed route beside the top's sign-off ran out of
-memory, and its later steps ran by hand; a second `make signoff` in the
-same folder, at the order of release 1.0, found every stage up to date and
-ran all its sign-offs, own scripts and flat timing without a stop
-(`signoff: 12 passed, 0 failed`), writing `runs/signoff.csv` with
-`--record` for all four configurations (Run signoff_4, section 7).
+Main is laid out by run mend_1 (`runs/mend_1.rst`), a development run from
+an empty build folder, made stage by stage with the make targets of
+`make signoff`, on the flow with spare cells (Gyre-LTX Integration Notes,
+section 11):
 
-## Release 1.1, in progress
+| Configuration | Result on main (run mend_1) |
+|---|---|
+| `gyre_link` (980.4 ps) | `SIGNOFF PASS`, setup +28.7 ps at SS, hold +12.1 ps at FF, with `--record` |
+| `gyre_link_eco` (941.2 ps) | `SIGNOFF PASS`, setup +7.2 ps, hold +12.1 ps, no instance touched, with `--record` |
+| `gyre_ltx` (980.4 ps) | not signed off: after the post-route stage two paths from `u_link3`'s scan outputs to the ports `scan_out[15]` and `scan_out[14]` miss setup at SS in functional mode by 23.5 ps and 14.2 ps; its sign-off, run without `--record`, gives `SIGNOFF FAIL gyre_ltx: 28 passed; failed: slack, electrical, record`, with setup -35.9 ps on the first path, hold +5.1 ps, and 7 pins up to 50 ps over the 320 ps slew limit at SS |
+| `gyre_ltx_eco` (941.2 ps) | not made: the top's ECO rounds in `eco/gyre_ltx` were written for release 1.0's base and have not run on main's |
 
-Release 1.1 adds spare cells for metal-only changes to both levels
-(Gyre-LTX Integration Notes, section 11): clusters of twelve cells created
-after global placement, within 30 um of every logic cell, and the post-route
-stage now repairs hold in a session of each corner that misses it alone.
-Main holds this flow; release 1.0 is rebuilt from its commit `8e721f5`.
-Run spares_1, a development run made stage by stage with the make targets
-of `make signoff`, has so far closed the partition again on the new base in
-both bins (`SIGNOFF PASS gyre_link`, setup +33.6 ps, hold +7.3 ps;
-`SIGNOFF PASS gyre_link_eco`, setup +20.0 ps at 941.2 ps with no instance
-touched; record `runs/link_spares.rst`). The top is placed and routed with
-its spares, and its post-route stage, with hold repaired at FF alone (147
-hold buffers), ends with setup +6.8 ps at SS and hold +2.6 ps at FF in its
-judging sessions (record `runs/top_spares.rst`). The top's sign-off on that
-database had passed every check that had ended (slack among them) while
-its clocks check still ran, and has no verdict here. Its ECO rounds, the
-own scripts, flat timing and the release run of version 1.1 have not run. `runs/signoff.csv` holds run spares_1's rows for
-`gyre_link` and `gyre_link_eco` and release 1.0's for the top, so the top's
-rows are renewed by the next `--record` run. Until release 1.1 is made, the
-figures below are release 1.0's.
+So main is not signed off. The own scripts, flat timing and the release run
+(`make signoff RECORD=--record` from an empty build folder, then
+`signoff run ... --release`) have not run on main. `runs/signoff.csv` holds
+run mend_1's rows for both bins of the partition and release 1.0's rows for
+the top.
+
+The signed-off release is **release 1.0**, commit `8e721f5`, on the RTL
+before the mends (frozen at `cbbf34f`), without spare cells. All four
+configurations give `SIGNOFF PASS` with `--release` on its release run
+signoff_4 (`runs/signoff_4.rst`), and its own scripts and flat timing pass
+in both bins. It is rebuilt from a clean checkout of `8e721f5` with an
+empty build folder by `make signoff RECORD=--record THREADS=8
+SIGNOFF_JOBS=8`, then `signoff run signoff/NAME.toml --release` for each
+configuration. Release 1.1, which was to add the spare cells, was not made.
+Its flow is part of main, and run spares_1 (`runs/link_spares.rst`,
+`runs/top_spares.rst`) laid out the RTL before the mends with it.
+
+![Top level of main with its four partitions, routed (run mend_1; power grid, fill and wires on M6 and above hidden)](runs/pictures/mend_1_top.png)
 
 ## Targets and results
 
-The figures come from the runs named in the last column, recorded in `runs/`,
-on the frozen RTL of commit `cbbf34f`. Run signoff_4, the release run,
-measured every sign-off, flat-timing and targets figure of run signoff_2
-again, with the same result to the last digit. Sign-off figures are at 980 ps, or
-941.2 ps where the row says so, on extracted parasitics with 5% OCV and 10% on the typical-only SRAM views, so
-every figure that rests on an SRAM is an estimate.
+Each figure names its run, recorded in `runs/`. Run mend_1 is main's RTL;
+runs signoff_2 and signoff_4 are release 1.0's, on the RTL before the
+mends, and run signoff_4 measured every figure of signoff_2 again with the
+same result. Sign-off figures are at 980.4 ps, or 941.2 ps where the row
+says so, on extracted parasitics with 5% OCV and 10% on the typical-only
+SRAM views, so every figure that rests on an SRAM is an estimate.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Main (run mend_1) | Release 1.0 (runs signoff_2 and signoff_4) |
 |---|---|---|---|
-| Setup at 980 ps (1.02 GHz), partition | WNS >= 0, every mode and corner | +66.2 ps (func, SS) | signoff_1 and signoff_2, sign-off |
-| Hold with 8 ps uncertainty, partition | WNS >= 0 at every corner | +5.6 ps (func, FF) | signoff_1 and signoff_2, sign-off |
-| Setup at 980.4 ps, top | WNS >= 0 | +7.3 ps (func, SS), `u_link3/cr_free_vl[1]` into the allocator's occupancy counters | signoff_2, sign-off |
-| Hold at 980.4 ps, top | WNS >= 0 | +7.0 ps (FF, both modes) | signoff_2, sign-off |
-| Flat timing of the block | as each level | func: setup +2.6 ps at SS (partition 3 into the occupancy counters), hold +7.0 ps at FF; shift: setup +4,594.6 ps at SS, hold +7.0 ps at FF; paths to SI false in functional mode where SE is held at 0 | `scripts/flat_timing.sh` on signoff_2 |
-| Setup at 941.2 ps (1.0625 GHz, by ECO), partition | WNS >= 0 after ECO | +29.9 ps (func, SS), hold +5.6 ps (FF); no instance touched | signoff_1 and signoff_2, sign-off of gyre_link_eco |
-| Setup at 941.2 ps (1.0625 GHz, by ECO), top | WNS >= 0 after ECO | +3.7 ps (func, SS), `sweep_busy` into the pick loop's order registers, after five rounds (flavour swaps, sizes, flavour swaps, hold, SLVT on two scan output paths) | signoff_2 second bin, sign-off of gyre_ltx_eco with `--release` (top_eco section 13) |
-| Hold at 941.2 ps, top | WNS >= 0 at FF, both modes | +7.6 ps (FF, both modes) | the same |
-| Instances touched by ECO | at most 3% of each level | partition 0, top 820 (1.33%) | sign-off of gyre_link_eco and gyre_ltx_eco (frozen check) |
-| Flat timing, second bin | as each level | func: setup +3.7 ps at SS (the top's pick loop), hold +7.6 ps at FF; shift: hold +7.6 ps at FF; FLAT PASS (round 4's result had failed by 4.6 ps on `scan_out[14]`) | `scripts/flat_timing.sh` on signoff_2's second bin, top_eco sections 12 and 13 |
-| Throughput at 941.2 ps | 1,088 Gb/s | 1,088.2 Gb/s | bench run in the sign-off of gyre_ltx_eco |
-| Throughput, four links | 1,088 Gb/s | 1,088.2 Gb/s in both measuring windows | bench run workload |
-| SLVT share | at most 25% of cells | gyre_link 3.3%, gyre_ltx 9.2%; second bin gyre_link 3.3%, gyre_ltx 10.4% | `make targets` on signoff_2, and with `CHECK_SUFFIX=_eco` |
-| Partition starting utilization | 54% | 53.4% at floorplan, 57.5% routed | link_trial_placement, link_route_4 |
-| Static IR drop, shared 1% partition and 2% top | 3% per rail in all | partition 0.47%, top 0.82%; 1.29% summed | signoff_2 sign-off, `make targets` |
-| Channels between partitions | at most 12 um | 7.99 to 8.04 um | top_trial_placement |
-| Outline | about 2:1 | 438.4 x 219.2 um, 2.00:1 | top_trial_placement |
-| M7 reserved for the network spine | one third of the tracks | 2,323 of 6,850 (33.9%) | top_trial_placement |
-| Cells | about 100,000 | 115,342: 61,454 in the top and 13,472 in each partition (cells that the targets script counts) | `make targets` on signoff_2 |
-| Clock arrival across the levels | the project's bound of 5% of the period (49 ps) | SS: top registers 483 ps, partitions' registers 491 to 496 ps, SRAMs 460 ps (top) and 520 to 524 ps (partitions); FF: top registers 291 ps, every group within 28 ps of them | `make targets` on signoff_2 |
-| SRAMs | 32 | 32 (4 in the top, 7 per partition) | `make targets` |
-| Credit return | within 5 cycles of the partition's pins | 4 register stages on each of the 32 paths | `make targets` |
-| Coverage | 90% of lines and branches | gyre_ltx 99.8% and 99.7%, gyre_link 100% and 100% | top_route_3 and link_route_4 sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | gyre_ltx 30 and 19, gyre_link 29 and 20, with the extra bench run | bench runs of commit `2428b17` |
-| DRC and LVS | no class of error beyond a stock block's | partition: DRC passes (on 36 of 130 windows that the tool drew; 16,410 markers in 14 rules stock blocks break too), LVS passes; top: DRC passes (0 violations on 194 of 968 windows; 377,064 markers in 17 rules stock blocks break too), LVS passes (metal and vias traced to pins, no LVS deck) | signoff_1 (partition), signoff_2 (top) sign-off |
+| Setup at 980.4 ps, partition | WNS >= 0, every mode and corner | +28.7 ps (func, SS), sign-off | +66.2 ps, sign-off |
+| Hold with 8 ps uncertainty, partition | WNS >= 0 at every corner | +12.1 ps (FF), sign-off | +5.6 ps, sign-off |
+| Setup at 941.2 ps (by ECO), partition | WNS >= 0 after ECO | +7.2 ps (SS), no instance touched, sign-off of gyre_link_eco | +29.9 ps, no instance touched |
+| Setup at 980.4 ps, top | WNS >= 0 | -23.5 ps (func, SS), `u_link3/scan_out[3]` to `scan_out[15]`, the post-route stage's judge after its third pass; sign-off reads -35.9 ps on the same path, 2 endpoints missing | +7.3 ps, sign-off |
+| Hold at 980.4 ps, top | WNS >= 0 | +2.1 ps at FF, the same judge; sign-off reads +5.1 ps | +7.0 ps, sign-off |
+| Setup and hold at 941.2 ps (by ECO), top | WNS >= 0 after ECO | not made | +3.7 ps and +7.6 ps after five rounds touching 820 instances (1.33%) |
+| Flat timing of the block | as each level | not run | func setup +2.6 ps, hold +7.0 ps; shift passes (signoff_2); second bin +3.7 ps and +7.6 ps |
+| Throughput, four links | 1,088 Gb/s | 1,088.2 Gb/s in both measuring windows, and 1,073.3 Gb/s in the window with partners of 16 to 48 slots (bench run workload, sign-off of gyre_link) | 1,088.2 Gb/s (the third window, which release 1.0's bench does not have, gives 972.6 Gb/s on its RTL; run mend_1, section 2) |
+| Credit return | within 5 cycles of the partition's pins | not measured (`make targets` not run), the RTL path is unchanged | 4 register stages on each of the 32 paths (`make targets`) |
+| Coverage | 90% of lines and branches | gyre_ltx 99.6% and 99.2%, gyre_link 100% and 99.2% | gyre_ltx 99.8% and 99.7%, gyre_link 100% and 100% |
+| Mutants | 26 of 30, and 14 of 20 in control | gyre_ltx 30 and 19, gyre_link 29 and 20, with the extra bench run | gyre_ltx 30 and 19, gyre_link 29 and 20 |
+| Spare cells | at least 1% of each level's cells, every logic cell within 30 um (Integration Notes, section 11) | partition 192 cells in 16 clusters (1.84%), 25.8 um; top 864 cells in 72 clusters (1.75% of its 49,439 placed cells), 26.4 um (place stage report) | none |
+| Power | reported | partition 63.1 mW (980.4 ps), 64.6 mW (941.2 ps); top 309.2 mW (sign-off that failed on slack) | partition 62.7 mW, top 304.9 mW |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass both (sign-off) | both levels pass |
+| Outline, channels, M7 tracks, SRAMs | 2:1, at most 12 um, one third, 32 | the floorplan of release 1.0, unchanged | 438.4 x 219.2 um, 7.99 to 8.04 um, 33.9%, 32 (top_trial_placement, `make targets`) |
 
 ## Layout of the repository
 
@@ -166,30 +137,17 @@ clusters over the placement; `IMAGE_AREA` draws part of a level).
 
 ## Status
 
-Closed: specification, interface guide and review table; protocol models;
-RTL at full size, frozen at `cbbf34f`; testbench with eleven runs and an
-extra 2.1-million-cycle run for a long counter, all passing, with coverage
-and mutants above their bars at both levels; constraints for both modes; the
-flow from synthesis to GDS and hand-off views; the first bin at 980.4 ps,
-signed off at both levels by run signoff_2 (`SIGNOFF PASS gyre_link` and
-`SIGNOFF PASS gyre_ltx`, with `--record`), with flat timing passing in both
-modes at SS, TT and FF and the project's own scripts passing (scan flush,
-four-state simulation, targets, flat timing), each shown to fail on a bad
-input kept in `tests/cases/` or named in its run record; the partition's
-second bin at both levels (`SIGNOFF PASS gyre_link_eco` in runs signoff_1
-and signoff_2, `SIGNOFF PASS gyre_ltx_eco` after five ECO rounds), with
-flat timing, the scan flush and the targets passing on the second-bin
-databases, and views of both bins written by `make link-handoff`,
-`make top-handoff`, `make link-eco-handoff` and `make top-eco-handoff`;
-`signoff run ... --release` on signoff_2's databases gives
-`SIGNOFF PASS gyre_link: 30 passed`, `SIGNOFF PASS gyre_link_eco: 30
-passed`, `SIGNOFF PASS gyre_ltx: 31 passed` and `SIGNOFF PASS
-gyre_ltx_eco: 32 passed` (Run signoff_2, section 8; top_eco record,
-section 13). Release 1.0, commit `8e721f5`: run signoff_4 made both bins
-of both levels from an empty build folder and passed every sign-off, own
-script and release run above again, with the same figures. `runs/signoff.csv`
-holds the rows that the `--record` runs of its second `make signoff` wrote
-for all four configurations (Run signoff_4, section 7).
+Closed on main: specification, interface guide, integration notes and
+review table, corrected and describing the mended design; protocol models,
+with the new pick of a refused ordered head; RTL at full size with the four
+mends (commit `a3618d0`); testbench with twelve runs and an extra
+2.1-million-cycle run for a long counter, all passing on both levels, with
+coverage and mutants above their bars; constraints for both modes; the flow
+from synthesis to GDS and hand-off views, with spare cells in both levels'
+place stage and post-route hold repair in a session of each corner that
+misses alone; the partition on main's RTL in both bins (run mend_1,
+`SIGNOFF PASS gyre_link` and `SIGNOFF PASS gyre_link_eco`). Release 1.0
+(commit `8e721f5`) is signed off in both bins at both levels, as above.
 
 How run signoff_2 was made, so that it can be judged: `make signoff` began
 on an empty build folder at commit `5614128` and was moved forward to
@@ -229,10 +187,25 @@ signoff_4, section 7).
 
 Open, as listed in `signoff/pending` and in `runs/`:
 
-- Release 1.1 (section above): the top's post-route stage, sign-off and
-  second bin on the base with spare cells, the own scripts and flat timing
-  of both bins, and the release run from an empty build folder.
-- Mutants #98 of the top (link fields loaded while `lnk_valid` is low) and
+- The top on main's RTL: its first bin misses setup by 23.5 ps and 14.2 ps
+  on the functional paths from `u_link3`'s scan outputs to `scan_out[15]`
+  and `scan_out[14]` after the post-route stage, whose three passes could
+  not shorten them (five SLVT buffers across the die on each; run mend_1,
+  section 4), and sign-off reads -35.9 ps there and seven pins over the
+  slew limit at SS. Shorter repeater segments, or those two nets on M6 and
+  M7, in the post-route stage are the fixes to try. Its second bin (the ECO rounds, reworked for main's base),
+  the own scripts and flat timing of both bins, the release run from an
+  empty build folder and the `--release` runs follow once it passes.
+- An ordered head whose flow still holds flits on a stopped link waits for
+  the link's restart, as order requires, so a partner that never returns
+  stops that head's port (Specification, section 2.1.4). The flowset
+  pipeline model checks the new pick of a refused ordered head in one edge,
+  while the RTL takes two cycles for it; the hazards of those two cycles
+  are argued in the RTL's comments and exercised by the bench, not
+  model-checked.
+- The timeout count's stop at 65,535 has no test, since it needs a drought
+  of more than 65,000 cycles.
+- Mutants #97 of the top (link fields loaded while `lnk_valid` is low) and
   #28 of the partition (`cfg_rdata` driven while `cfg_ack` is low) survive.
   Each changes an output only in cycles in which the Gyre-LTX Interface and
   Register Guide leaves its value free (sections 4.1 and 7), so no testbench
