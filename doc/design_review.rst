@@ -11,9 +11,9 @@ area and pin counts against the floorplan, and timing budgets across the
 boundaries and corners. Every budget was recomputed. A case was kept only when
 it could be shown to fail, and the plan was then fixed. Cases R1 to R12 come
 from the first review, and cases C1 to C5 from a second reading of the fixed
-plan. Cases S1 to S4 come from the review of the spare-cell plan for
-release 1.1 (section 3). Sections of the Gyre-LTX Specification give each fix in full. Later
-work that changes the architecture is reviewed the same way.
+plan. Cases S1 to S4 come from the review of the spare-cell plan
+(section 3). Sections of the Gyre-LTX Specification give each fix in full.
+Later work that changes the architecture is reviewed the same way.
 
 2 Cases
 =======
@@ -214,9 +214,11 @@ fixes and the runs or tests that answer them are listed below.
        scan chains. The floorplan check's chain rule passes over
        ``spare_*``. The top's clusters in the south rows, where no clock
        runs, carry gates only.
-     - final stages and sign-off of both levels with the spares in (run
-       spares_1), the floorplan check on the partition's placed database
-       in CI, and the spare lines of the targets script
+     - final stages of both levels with the spares in, and the
+       partition's sign-off (runs spares_1 and mend_1; the top's sign-off
+       has not passed on a base with spares), the floorplan check on the
+       partition's placed database in CI, and the spare lines of the
+       targets script
    * - S2
      - Spares placed after the post-route repair move neighbours and clock
        trunks in the router's pass, with nothing after it to repair the
@@ -225,7 +227,9 @@ fixes and the runs or tests that answer them are listed below.
      - Spares are created after global placement, so that legalization,
        the clock tree, routing and the post-route repair treat them as
        ordinary cells, and both levels are closed again on the new bases.
-     - sign-off of both levels at 980.4 ps on the new bases (run spares_1)
+     - sign-off of both levels at 980.4 ps on the new bases: the
+       partition passes (runs spares_1 and mend_1), the top has not
+       passed yet (run mend_1)
    * - S3
      - The frozen check's logic item cannot see a cell that drives nothing,
        so it cannot show the spares unchanged by the ECO rounds.
@@ -243,4 +247,5 @@ fixes and the runs or tests that answer them are listed below.
      - medium
      - Spares are built as the tool's manual describes (inputs tied, gates
        and ties dont_touch, flip-flops free), with no new pending row.
-     - the release runs of all four configurations on the new bases
+     - the release runs of all four configurations on the new bases,
+       which have not run

@@ -193,16 +193,17 @@ Open, as listed in `signoff/pending` and in `runs/`:
   not shorten them (five SLVT buffers across the die on each; run mend_1,
   section 4), and sign-off reads -35.9 ps there and seven pins over the
   slew limit at SS. Shorter repeater segments, or those two nets on M6 and
-  M7, in the post-route stage are the fixes to try. Its second bin (the ECO rounds, reworked for main's base),
-  the own scripts and flat timing of both bins, the release run from an
-  empty build folder and the `--release` runs follow once it passes.
+  M7, in the post-route stage are the fixes to try. Its second bin (the
+  ECO rounds, reworked for main's base), the own scripts and flat timing of
+  both bins, the release run from an empty build folder and the
+  `--release` runs follow once it passes.
 - An ordered head whose flow still holds flits on a stopped link waits for
   the link's restart, as order requires, so a partner that never returns
   stops that head's port (Specification, section 2.1.4). The flowset
   pipeline model checks the new pick of a refused ordered head in one edge,
-  while the RTL takes two cycles for it; the hazards of those two cycles
-  are argued in the RTL's comments and exercised by the bench, not
-  model-checked.
+  while the RTL takes two cycles for it. The hazards of those two cycles
+  are argued in the RTL's comments only, and no run of the bench aims at
+  them.
 - The timeout count's stop at 65,535 has no test, since it needs a drought
   of more than 65,000 cycles.
 - Mutants #97 of the top (link fields loaded while `lnk_valid` is low) and
