@@ -1,5 +1,5 @@
 # ============================================================================
-# round2.tcl  Sizes, and the scan outputs' long nets on M6 and M7
+# round2.tcl  SLVT sizes, and the scan outputs' long nets on M6 and M7
 # ============================================================================
 
 # Flavour swaps alone took run mend_2's base from -30.2 to -8.1 ps at
@@ -10,8 +10,10 @@
 # This round sizes gates up on the paths still short.  A resized cell
 # changes its outline, so its nets are routed again; buffers and clones
 # are left out, since their new nets get no wire in a session that reads
-# the extraction (EST-0027).  The session reads the extraction of the
-# round before it.
+# the extraction (EST-0027).  Only SLVT sizes are offered: with every
+# flavour, sizing on run mend_2's base chose LVT and RVT cells on the
+# pick's paths (BUFx6f and OA33x2 of LVT) and took them from -8.1 to
+# -22.9 ps.
 #
 # The scan output paths cross the die from the partitions to the west edge
 # through repeaters about 110 um apart, whose wires take 27 to 52 ps each
@@ -31,6 +33,7 @@ dict for {name text} $promoted_here {
 set round_promoted [dict keys $promoted_here]
 set round_promote_halo 3
 
+set_dont_use [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_R}]
 hold_clock_cells
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 50 \
   -skip_pin_swap -skip_last_gasp -skip_gate_cloning -skip_buffering -skip_size_down \

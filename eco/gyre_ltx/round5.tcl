@@ -2,16 +2,16 @@
 # round5.tcl  SLVT on the top's part of the partitions' scan outputs
 # ============================================================================
 
-# After round 4, sign-off passes at the top alone, but flat timing of both
-# levels' routed netlists reads the functional path from u_link3's last
-# scan flop of chain 14 to the port scan_out[14] at -4.6 ps, where the top
-# alone, which reads the partition through its timing view, gives +8.2 ps
-# (run signoff_2, second bin).  The partition's part of the path is frozen
-# at the top, and the top's part is five buffers across the die to the
-# west edge, most of them LVT.  The view reads these paths 13 ps early, so
-# every top cell on a path from a partition's scan output to a port whose
-# slack at the top alone is under 40 ps takes the SLVT flavour of its
-# outline.  A swap keeps outline, pins and wires, so no net is routed.
+# The paths from the partitions' scan outputs to the scan_out ports are
+# the top's closest at 941.2 ps after rounds 1 to 4, and sign-off reads
+# them about 10 ps worse than these rounds' judges: its port budgets refer
+# to another register near the mean clock arrival, clocked 10 ps earlier
+# at SS on run mend_2's first bin.  The partition's part of each path is
+# fixed at the top (its own round 2 gives it a stronger driver), and the
+# top's part is five buffers across the die to the west edge.  Every top
+# cell on a path from a partition's scan output to a port whose slack is
+# under 40 ps takes the SLVT flavour of its outline.  A swap keeps
+# outline, pins and wires, so no net is routed.
 set slack_limit_ps 40
 set swaps 0
 set ends [find_timing_paths -path_delay max -through [get_pins u_link*/scan_out*] \

@@ -162,6 +162,57 @@ if {$step eq "edit"} {
     set ::held_clock_cells {}
   }
 
+  # A flavour swap keeps every wire only where the new cell has the old
+  # one's outline.  A round of swaps holds the cells that a swap could take
+  # to another outline: those whose other flavours differ in outline, and
+  # the hold buffers, which the swap exchanges for a BUFx2 (HB2xp67_R for
+  # BUFx2_SL cost a detailed route of the top for 2 nets on run mend_2's
+  # base).  What still changed outline is undone after the repair.
+  proc hold_other_outlines {} {
+    set ::held_outline {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set hold 0
+      if {[string match HB* $master]} {
+        set hold 1
+      } elseif {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavour]} {
+        foreach other {L R SL} {
+          set other_master [[ord::get_db] findMaster $stem$other]
+          if {$other ne $flavour && $other_master ne "NULL" && ![keeps_footprint $master $stem$other]} {
+            set hold 1
+          }
+        }
+      }
+      if {$hold} {
+        $inst setDoNotTouch 1
+        lappend ::held_outline $inst
+      }
+    }
+    puts "$::round: [llength $::held_outline] cells held whose swaps change the outline"
+  }
+  proc release_other_outlines {} {
+    foreach inst $::held_outline {
+      $inst setDoNotTouch 0
+    }
+    set ::held_outline {}
+    set undone 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![dict exists $::before $name]} {
+        continue
+      }
+      set old_master [lindex [dict get $::before $name] 0]
+      if {![keeps_footprint $old_master [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $old_master]
+        incr undone
+      }
+    }
+    puts "$::round: $undone swaps to another outline undone"
+  }
+
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   remove_fillers
