@@ -226,10 +226,10 @@ fixes and the runs or tests that answer them are listed below.
      - Spares are created after global placement, so that legalization,
        the clock tree, routing and the post-route repair treat them as
        ordinary cells, and both levels are closed again on the new bases.
-     - sign-off of both levels at 980.4 ps on the new bases: the
-       partition passes (runs spares_1, mend_1 and mend_2) and the top
-       passes after the mended post-route stage (run mend_2); the top's
-       second bin has not passed yet
+     - sign-off of both levels on the new bases: the partition passes
+       (runs spares_1, mend_1 and mend_2) and the top passes after the
+       mended post-route stage (run mend_2), and both levels pass at
+       941.2 ps after their ECO rounds (run mend_3)
    * - S3
      - The frozen check's logic item cannot see a cell that drives nothing,
        so it cannot show the spares unchanged by the ECO rounds.

@@ -209,14 +209,16 @@ Every port in shift mode                  45.156%
 The figures of this section are release 1.0's, on the RTL before the
 mends of the pick and the timeout (Gyre-LTX Specification, section 2.1.4).
 On the mended RTL, the partition signs off at 980.4 ps with setup +28.7 ps
-and hold +12.1 ps, and at 941.2 ps with setup +7.2 ps and no instance
-touched (runs mend_1 and mend_2 of the Gyre-LTX Run Register). The top on
-the mended RTL signs off at 980.4 ps with setup +3.5 ps and hold +3.2 ps
-(run mend_2), and its second bin is not yet signed off. On that base the
-partitions' registers are clocked 80 to 125 ps after the top's at SS, where the
-Gyre-LTX Specification, section 4.4, aims them at the top's registers'
+and hold +12.1 ps (run mend_2 of the Gyre-LTX Run Register), and at 941.2 ps
+with setup +7.5 ps and hold +12.3 ps after one round that gives its four
+scan outputs stronger SLVT drivers (run mend_3). The top on the mended RTL
+signs off at 980.4 ps with setup +3.5 ps and hold +3.2 ps (run mend_2), and
+at 941.2 ps with setup +9.9 ps and hold +3.2 ps after five ECO rounds that
+touched 782 of its instances (1.26%) (run mend_3). On that base the
+partitions' registers are clocked 80 to 126 ps after the top's at SS, where
+the Gyre-LTX Specification, section 4.4, aims them at the top's registers'
 mean latency; sign-off and flat timing time the paths across the levels
-with those latencies, and pass.
+with those latencies, and pass in both bins.
 
 Release 1.0's second-bin partition signs off at 941.2 ps with setup
 +29.9 ps at the slow corner and hold +5.6 ps at the fast corner, with no

@@ -84,6 +84,10 @@ mend_2 (941.2 ps)             gyre_link   sign-off   +7.2        0           +12
 mend_2 (post-route)           gyre_ltx    route      +9.0        n/a         +1.9    0         0       96,097 die
 mend_2                        gyre_ltx    sign-off   +3.5        0           +3.2    0         0       96,097 die
 mend_2 ECO r5 (941.2 ps)      gyre_ltx    route      -2.3        -2.3        +5.9    0         0       96,097 die
+mend_3 (941.2 ps)             gyre_link   sign-off   +7.5        0           +12.3   0         0       11,268 die
+mend_3 ECO r2 (941.2 ps)      gyre_ltx    route      -8.7        -19.6       +5.8    0         0       96,097 die
+mend_3 ECO r5 (941.2 ps)      gyre_ltx    route      +9.9        0           +5.8    0         0       96,097 die
+mend_3 (941.2 ps)             gyre_ltx    sign-off   +9.9        0           +3.2    0         0       96,097 die
 ============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and
@@ -161,3 +165,7 @@ tests the timeout count's stop; the top's are the post-route stage's
 judging sessions after its third pass and its sign-off (SIGNOFF PASS),
 and the last the judges of its fifth ECO round at 941.2 ps, which leave the
 second bin open.
+The mend_3 rows come from the development run that reworks both levels'
+ECO rounds on run mend_2's base (runs/mend_3.rst): the partition's
+second-bin sign-off after its new round 2, the judges of the top's rounds
+2 and 5, and the top's second-bin sign-off (SIGNOFF PASS).

@@ -20,29 +20,30 @@ and the timeout fires at or above `ACK_TIMEOUT`. The testbench's run
 `mends` fails on the RTL before them and passes on main, and the flowset
 pipeline model checks the new pick (Gyre-LTX Protocol Models, section 5.3).
 
-Main is laid out by runs mend_1 and mend_2 (`runs/mend_1.rst`,
-`runs/mend_2.rst`), development runs in one build folder, started empty for
-run mend_1 and made stage by stage with the make targets of `make signoff`,
-on the flow with spare cells (Gyre-LTX Integration Notes, section 11). Run
-mend_2 mended the post-route stage, which now routes long nets of
-near-critical paths on M6 and M7 and buffers drivers that cannot be sized,
-and ran it again on run mend_1's routed top:
+Main is laid out by runs mend_1, mend_2 and mend_3 (`runs/mend_1.rst`,
+`runs/mend_2.rst`, `runs/mend_3.rst`), development runs in one build folder,
+started empty for run mend_1 and made stage by stage with the make targets
+of `make signoff`, on the flow with spare cells (Gyre-LTX Integration Notes,
+section 11). Run mend_2 mended the post-route stage, which now routes long
+nets of near-critical paths on M6 and M7 and buffers drivers that cannot be
+sized, and ran it again on run mend_1's routed top. Run mend_3 reworked the
+ECO rounds of both levels for that base and made the second bin:
 
 | Configuration | Result on main |
 |---|---|
 | `gyre_link` (980.4 ps) | `SIGNOFF PASS`, setup +28.7 ps at SS, hold +12.1 ps at FF, with `--record` (run mend_2, on run mend_1's database) |
-| `gyre_link_eco` (941.2 ps) | `SIGNOFF PASS`, setup +7.2 ps, hold +12.1 ps, no instance touched, with `--record` (run mend_2) |
+| `gyre_link_eco` (941.2 ps) | `SIGNOFF PASS`, setup +7.5 ps, hold +12.3 ps, its four scan output drivers resized (0.06% of instances touched by sign-off's count), with `--record` (run mend_3) |
 | `gyre_ltx` (980.4 ps) | `SIGNOFF PASS`, setup +3.5 ps at SS (`u_link3/scan_out[3]` to `scan_out[15]`), hold +3.2 ps at FF, with `--record` (run mend_2) |
-| `gyre_ltx_eco` (941.2 ps) | not made: the five ECO rounds on run mend_2's base leave -2.3 ps at SS in their judge (run mend_2, section 5) |
+| `gyre_ltx_eco` (941.2 ps) | `SIGNOFF PASS`, setup +9.9 ps at SS (`sweep_busy` to the pick's `best_all_q[6]`), hold +3.2 ps at FF, 1.26% of instances touched, with `--record` (run mend_3) |
 
-So main is not signed off in the second bin of the top. On the first bin
-flat timing passes and the own scripts fail on one target, the clock
-arrival across the levels (see the open list below); the second bin's own
-scripts and flat timing, and the release run (`make signoff
+Flat timing passes in both bins (`FLAT PASS`; second bin func setup +0.2
+ps at SS, from `ing0_valid` to port 0's `ready_q`, see the open list). The
+own scripts pass in both bins except one target, the clock arrival across
+the levels (see the open list below). The release run (`make signoff
 RECORD=--record` from an empty build folder, then `signoff run ...
---release`), have not run on main.
-`runs/signoff.csv` holds run mend_2's rows for both bins of the partition
-and the top's first bin, and release 1.0's rows for the top's second bin.
+--release`) has not run on main. `runs/signoff.csv` holds run mend_2's
+rows for the partition's and the top's first bin and run mend_3's for
+both second bins.
 
 The signed-off release is **release 1.0**, commit `8e721f5`, on the RTL
 before the mends (frozen at `cbbf34f`), without spare cells. All four
@@ -59,29 +60,29 @@ Its flow is part of main, and run spares_1 (`runs/link_spares.rst`,
 
 ## Targets and results
 
-Each figure names its run, recorded in `runs/`. Runs mend_1 and mend_2 are
-main's RTL, on one base;
+Each figure names its run, recorded in `runs/`. Runs mend_1, mend_2 and
+mend_3 are main's RTL, on one base;
 runs signoff_2 and signoff_4 are release 1.0's, on the RTL before the
 mends, and run signoff_4 measured every figure of signoff_2 again with the
 same result. Sign-off figures are at 980.4 ps, or 941.2 ps where the row
 says so, on extracted parasitics with 5% OCV and 10% on the typical-only
 SRAM views, so every figure that rests on an SRAM is an estimate.
 
-| Target | Specification | Main (runs mend_1 and mend_2) | Release 1.0 (runs signoff_2 and signoff_4) |
+| Target | Specification | Main (runs mend_1 to mend_3) | Release 1.0 (runs signoff_2 and signoff_4) |
 |---|---|---|---|
 | Setup at 980.4 ps, partition | WNS >= 0, every mode and corner | +28.7 ps (func, SS), sign-off (mend_2) | +66.2 ps, sign-off |
 | Hold with 8 ps uncertainty, partition | WNS >= 0 at every corner | +12.1 ps (FF), sign-off (mend_2) | +5.6 ps, sign-off |
-| Setup at 941.2 ps (by ECO), partition | WNS >= 0 after ECO | +7.2 ps (SS), no instance touched, sign-off of gyre_link_eco (mend_2) | +29.9 ps, no instance touched |
+| Setup at 941.2 ps (by ECO), partition | WNS >= 0 after ECO | +7.5 ps (SS), hold +12.3 ps (FF), four scan output drivers resized (0.06% of instances touched by sign-off's count), sign-off of gyre_link_eco (mend_3) | +29.9 ps, no instance touched |
 | Setup at 980.4 ps, top | WNS >= 0 | +3.5 ps (func, SS), `u_link3/scan_out[3]` to `scan_out[15]`, sign-off (mend_2; run mend_1 read -35.9 ps there before the post-route stage was mended) | +7.3 ps, sign-off |
 | Hold at 980.4 ps, top | WNS >= 0 | +3.2 ps at FF, sign-off (mend_2) | +7.0 ps, sign-off |
-| Setup and hold at 941.2 ps (by ECO), top | WNS >= 0 after ECO | not made: after rounds 1 to 5, -2.3 ps at SS on the pick's `best_all_q[6]` from `sweep_busy`, hold +5.9 ps at FF (round judges, mend_2, section 5) | +3.7 ps and +7.6 ps after five rounds touching 820 instances (1.33%) |
-| Flat timing of the block | as each level | first bin: func setup +3.8 ps at SS, hold +6.7 ps at FF, shift passes, `FLAT PASS` (mend_2); second bin not run | func setup +2.6 ps, hold +7.0 ps; shift passes (signoff_2); second bin +3.7 ps and +7.6 ps |
+| Setup and hold at 941.2 ps (by ECO), top | WNS >= 0 after ECO | +9.9 ps at SS (`sweep_busy` to the pick's `best_all_q[6]`) and +3.2 ps at FF, after five rounds touching 782 instances (1.26%), sign-off of gyre_ltx_eco (mend_3) | +3.7 ps and +7.6 ps after five rounds touching 820 instances (1.33%) |
+| Flat timing of the block | as each level | first bin: func setup +3.8 ps at SS, hold +6.7 ps at FF, shift passes, `FLAT PASS` (mend_2); second bin: func setup +0.2 ps at SS, hold +6.8 ps at FF, shift passes, `FLAT PASS` (mend_3) | func setup +2.6 ps, hold +7.0 ps; shift passes (signoff_2); second bin +3.7 ps and +7.6 ps |
 | Throughput, four links | 1,088 Gb/s | 1,088.2 Gb/s in both measuring windows, and 1,073.3 Gb/s in the window with partners of 16 to 48 slots (bench run workload, sign-off of gyre_link) | 1,088.2 Gb/s (the third window, which release 1.0's bench does not have, gives 972.6 Gb/s on its RTL; run mend_1, section 2) |
 | Credit return | within 5 cycles of the partition's pins | 4 register stages on each of the 32 paths (`make targets`, mend_2) | 4 register stages on each of the 32 paths (`make targets`) |
 | Coverage | 90% of lines and branches | gyre_ltx 99.6% and 99.5%, gyre_link 100% and 100% (sign-off, mend_2) | gyre_ltx 99.8% and 99.7%, gyre_link 100% and 100% |
 | Mutants | 26 of 30, and 14 of 20 in control | gyre_ltx 30 and 19, gyre_link 29 and 20 (sign-off, mend_2) | gyre_ltx 30 and 19, gyre_link 29 and 20 |
 | Spare cells | at least 1% of each level's cells, every logic cell within 30 um (Integration Notes, section 11) | partition 192 cells in 16 clusters (1.84%), 25.8 um; top 864 cells in 72 clusters (1.75% of its 49,439 placed cells), 26.4 um (place stage report) | none |
-| Power | reported | partition 63.1 mW (980.4 ps), 64.6 mW (941.2 ps); top 309.2 mW (sign-off, mend_2) | partition 62.7 mW, top 304.9 mW |
+| Power | reported | partition 63.1 mW (980.4 ps, mend_2), 64.6 mW (941.2 ps, mend_3); top 309.2 mW (980.4 ps, mend_2), 317.2 mW (941.2 ps, mend_3), sign-off | partition 62.7 mW, top 304.9 mW |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass both (sign-off) | both levels pass |
 | Outline, channels, M7 tracks, SRAMs | 2:1, at most 12 um, one third, 32 | the floorplan of release 1.0, unchanged | 438.4 x 219.2 um, 7.99 to 8.04 um, 33.9%, 32 (top_trial_placement, `make targets`) |
 
@@ -153,11 +154,17 @@ coverage and mutants above their bars; constraints for both modes; the flow
 from synthesis to GDS and hand-off views, with spare cells in both levels'
 place stage, post-route hold repair in a session of each corner that
 misses alone, and long nets of near-critical paths routed on M6 and M7
-after routing; the partition on main's RTL in both bins and the top in its
-first bin (run mend_2: `SIGNOFF PASS gyre_link`, `SIGNOFF PASS
-gyre_link_eco` and `SIGNOFF PASS gyre_ltx`, each with `--record`), and the
-first bin's flat timing (`FLAT PASS`). Release 1.0
-(commit `8e721f5`) is signed off in both bins at both levels, as above.
+after routing; both levels on main's RTL in both bins (runs mend_2 and
+mend_3: `SIGNOFF PASS gyre_link`, `SIGNOFF PASS gyre_link_eco`, `SIGNOFF
+PASS gyre_ltx` and `SIGNOFF PASS gyre_ltx_eco`, each with `--record`), and
+flat timing of both bins (`FLAT PASS`). Release 1.0 (commit `8e721f5`) is
+signed off in both bins at both levels, as above.
+
+Every ECO round of release 1.0 runs on main's base too, in the form that
+run mend_3 gave it (`eco/gyre_ltx/round1.tcl` to `round5.tcl`,
+`eco/gyre_link/round1.tcl`), and the partition has a second round, so no
+ECO script or patch is left that main's layout does not need. Release
+1.0's forms of the rounds run at commit `8e721f5`.
 
 How run signoff_2 was made, so that it can be judged: `make signoff` began
 on an empty build folder at commit `5614128` and was moved forward to
@@ -197,27 +204,29 @@ signoff_4, section 7).
 
 Open, as listed in `signoff/pending` and in `runs/`:
 
-- The top's second bin on main's base (run mend_2, section 5): the five
-  ECO rounds ran on it and do not close it. After round 5 the pick's path
-  from `sweep_busy` to `best_all_q[6]` misses by 2.3 ps at SS in the
-  round's judge, and the scan output paths stand at +0.1 ps and up, which
-  sign-off reads worse. Round 2, which sized gates and routed the scan
-  outputs' long nets on M6 and M7, first took the pick's paths from -8.1
-  to -22.9 ps, and round 3's flavour swaps brought them back. The rounds
-  are to be reworked for this base; which of them it no longer needs is
-  not settled, so none has been moved out. Its ECO database, sign-off,
-  own scripts and flat timing follow once it closes.
-- The own targets script fails on main's first bin: `clocks_hierarchy_SS`
-  and `_FF` find the partitions' registers clocked 80 to 125 ps (SS) and
-  67 to 99 ps (FF) after the top's, against its window of 49 ps (5% of
-  the period). The top's tree aimed the partitions' clock pins at 221 ps
-  by its estimate; extracted, they are reached at about 281 ps at SS. The
-  specification sets no skew limit across the levels, and sign-off and
-  flat timing, which time the paths across the levels with these
-  latencies, pass; the tree is to be rebuilt with the partitions' trunk
-  judged on its routed delay (run mend_2, section 6). Every other own
-  check passed on the first bin (scan flush of all 24 chains, four-state
-  simulation, SLVT share, SRAMs, credit return, IR drop, spares).
+- The own targets script fails in both bins of main: `clocks_hierarchy_SS`
+  and `_FF` find the partitions' registers clocked 80 to 126 ps (SS) and
+  67 to 99 ps (FF) after the top's, against its window of 5% of the
+  period (49.0 ps in the first bin, 47.1 ps in the second). The top's tree
+  (`flow/gyre_ltx/cts_post.tcl`) aimed the partitions' clock pins at 221 ps
+  by its wire estimate; extracted, they are reached at about 281 ps at SS.
+  The trunk's net from `clkbuf_partition_1` to the two branch buffers 99 um
+  either side is routed over 314 um, 54 um of it on M2, and its stage takes
+  127.5 ps. The specification sets no skew limit across the levels, and
+  sign-off and flat timing, which time the paths across the levels with
+  these latencies, pass. The late partitions cost margin at the ports in
+  flat timing, whose mean clock arrival counts the partitions' registers:
+  there the port budgets refer to a register clocked 27.3 ps later at SS
+  than the one of the top's sign-off (`spare_c63_ff0` at 494.8 ps against
+  port 3's `entry_q[287]` at 467.5 ps), and the second bin's path from
+  `ing0_valid` to port 0's `ready_q` reads +0.2 ps flat against +27.5 ps
+  at the top.
+  The fix is a new tree of the top, with the partitions' trunk routed on
+  M6 and M7 or judged on its routed delay, and so a new back end of the
+  top in both bins (runs mend_2, section 6, and mend_3). Every other own
+  check passes in both bins (scan flush of all 24 chains, four-state
+  simulation, SLVT share, SRAMs, credit return, IR drop, spares, spares
+  alike in base and second bin).
 - The release run from an empty build folder and the `--release` runs
   have not run on main.
 - An ordered head whose flow still holds flits on a stopped link waits for
