@@ -218,3 +218,28 @@ the margin is listed in the README with it.
 The release run from an empty build folder and the ``--release`` runs.
 The clock arrival across the levels stays a listed miss: its fix is a new
 tree and back end of the top in both bins.
+
+8 The partitions' clock arrival, read on run mend_2's top
+=========================================================
+
+Read in OpenROAD sessions on the first bin's databases, to find where the
+tree stage's estimate and the routed tree part (no database was written):
+
+* On the global route stage's database, the partitions' ``clk`` pins are
+  reached at 221.2, 220.7, 220.7 and 220.4 ps (SS) with placement wires,
+  as the tree stage judged them, and at 308.0, 308.0, 299.2 and 290.9 ps
+  with the global router's wires. Extracted after routing, sign-off reads
+  ``u_link3/clk`` at 281.7 ps.
+* The trunk's net ``clknet_clkbuf_partition_1``, from the trunk's end at
+  (206.8, 132.6) um to the two branch buffers at x = 108.1 and 305.5 um,
+  has global route guides of 112.9 um on M2 and 72.4 um on M3, although
+  ``CLOCK_MIN_ROUTING_LAYER`` is M4; routed, it has 54 um on M2, 35 um on
+  M3, 39 um on M4, 60 um on M5, 104 um on M6 and 22 um on M7, and no
+  non-default rule. The branch nets ``clknet_clkbuf_partition_2`` and
+  ``_5`` have 107 and 97 um of guides on M4.
+
+So the tree stage's target for the partitions' pins rests on wires that
+the router does not give the trunk. A fix keeps the trunk on the upper
+layers the estimate assumes, or judges it on routed wires, and needs a new
+tree and back end of the top.
+

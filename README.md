@@ -212,7 +212,9 @@ Open, as listed in `signoff/pending` and in `runs/`:
   by its wire estimate; extracted, they are reached at about 281 ps at SS.
   The trunk's net from `clkbuf_partition_1` to the two branch buffers 99 um
   either side is routed over 314 um, 54 um of it on M2, and its stage takes
-  127.5 ps. The specification sets no skew limit across the levels, and
+  127.5 ps: the global router gave it guides on M2 and M3 although the
+  clock's lowest routing layer is M4, and its own estimate at that stage
+  already reads the pins at 291 to 308 ps (run mend_3, section 8). The specification sets no skew limit across the levels, and
   sign-off and flat timing, which time the paths across the levels with
   these latencies, pass. The late partitions cost margin at the ports in
   flat timing, whose mean clock arrival counts the partitions' registers:
