@@ -237,6 +237,12 @@ tree stage's estimate and the routed tree part (no database was written):
   M3, 39 um on M4, 60 um on M5, 104 um on M6 and 22 um on M7, and no
   non-default rule. The branch nets ``clknet_clkbuf_partition_2`` and
   ``_5`` have 107 and 97 um of guides on M4.
+* A first global route of the tree stage's database alone, with the
+  stage's layer settings and before any repair, already gives that net
+  85 um of guides on M2 and 85 um on M3, and reads the pins at 265.6 to
+  275.4 ps. The layers report 21% or less of their resources in use, M7
+  1.5%. The trunk runs 3 um north of the partitions' clock pins, along
+  their north edges, where their pins toward the top's logic stand.
 
 So the tree stage's target for the partitions' pins rests on wires that
 the router does not give the trunk. A fix keeps the trunk on the upper
