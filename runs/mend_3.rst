@@ -244,6 +244,18 @@ tree stage's estimate and the routed tree part (no database was written):
   1.5%. The trunk runs 3 um north of the partitions' clock pins, along
   their north edges, where their pins toward the top's logic stand.
 
+A trial of the tree stage in a scratch folder, with a copy of
+``flow/gyre_ltx/cts_post.tcl`` that is not committed, judged the
+partitions' pins once on the global router's wires (``global_route``,
+``estimate_parasitics -global_routing``) and added each pin's offset from
+its placement estimate to the target of the register tree's delay. The
+pins read 322.8 to 331.7 ps on routed wires against 267.1 to 267.8 ps on
+placement wires at that step, and the stage put six buffers ahead of the
+register tree instead of three (core registers 545.9 ps, partitions'
+about 539.2 ps). The session then stopped with a segmentation fault in
+``worst_slack_scene`` after the next ``detailed_placement``, and wrote no
+database; the trial was not taken further.
+
 So the tree stage's target for the partitions' pins rests on wires that
 the router does not give the trunk. A fix keeps the trunk on the upper
 layers the estimate assumes, or judges it on routed wires, and needs a new
