@@ -256,8 +256,38 @@ about 539.2 ps). The session then stopped with a segmentation fault in
 ``worst_slack_scene`` after the next ``detailed_placement``, and wrote no
 database; the trial was not taken further.
 
+A second trial, in a scratch folder as well, took run mend_2's global
+route database (``6_1_grt.odb``, after the stage's repairs), gave the
+four trunk nets driven by ``clkbuf_partition_0``, ``_1``, ``_2`` and
+``_5`` new guides on M6 and M7 alone (a stack at each pin, M6 along the
+driver's row, M7 along each load's column; the script is not committed),
+and ran the route stage's script on it at 8 threads (about 67 minutes, 0
+violations), then the flow's extraction. On those wires, at SS::
+
+    trial: u_link0/clk 228.1 ps (SS, late)
+    trial: u_link1/clk 229.6 ps (SS, late)
+    trial: u_link2/clk 228.6 ps (SS, late)
+    trial: u_link3/clk 223.7 ps (SS, late)
+    trial: top clk registers mean 467.8 ps over 8753
+    trial: clknet_clkbuf_partition_1 M5:0 M4:0 M3:0 M6:197
+
+The same script on run mend_2's own route database reads the pins at
+296.1, 299.9, 290.0 and 283.3 ps and the top's registers at 467.5 ps, so
+the guides take 59.6 to 70.3 ps off the pins, and the trunk stage from
+``clkbuf_partition_1`` to ``_5`` takes 81.7 ps instead of 127.5 ps. The
+pins then come within 3 to 9 ps of the tree stage's estimate (221 ps).
+Taken off the own check's figures above, the partitions' flops would
+come 21 to 27 ps after the top's and their SRAMs 49 to 55 ps after, still
+just past the window of 47.1 to 49.0 ps: the tree stage aims with the
+view's insertion of 254 ps, while the partitions' flops come about 264 ps
+and their SRAMs about 292 ps after their pin. Aiming at the middle of the
+two groups (about 278 ps) would add about one buffer ahead of the
+register tree. This database was not taken through the post-route stage
+or sign-off.
+
 So the tree stage's target for the partitions' pins rests on wires that
-the router does not give the trunk. A fix keeps the trunk on the upper
-layers the estimate assumes, or judges it on routed wires, and needs a new
-tree and back end of the top.
+the router does not give the trunk, and guides on M6 and M7 for the
+trunk's nets after global routing give it those wires. With the target
+moved to the middle of the partitions' register groups, that needs a new
+back end of the top from the tree stage on, in both bins.
 

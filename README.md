@@ -223,9 +223,14 @@ Open, as listed in `signoff/pending` and in `runs/`:
   port 3's `entry_q[287]` at 467.5 ps), and the second bin's path from
   `ing0_valid` to port 0's `ready_q` reads +0.2 ps flat against +27.5 ps
   at the top.
-  The fix is a new tree of the top, with the partitions' trunk routed on
-  M6 and M7 or judged on its routed delay, and so a new back end of the
-  top in both bins (runs mend_2, section 6, and mend_3). Every other own
+  In a trial on run mend_2's global route database, the trunk's four long
+  nets given guides on M6 and M7 alone and routed again reached the pins
+  at 223.7 to 229.6 ps, 60 to 70 ps earlier; the partitions' SRAMs would
+  still come about 50 ps after the top's flops, since the tree aims with
+  the view's insertion of 254 ps where the partitions' flops come 264 ps
+  and their SRAMs 292 ps after the pin. Both changes need a new back end
+  of the top from the tree stage on, in both bins (runs mend_2, section
+  6, and mend_3, section 8). Every other own
   check passes in both bins (scan flush of all 24 chains, four-state
   simulation, SLVT share, SRAMs, credit return, IR drop, spares, spares
   alike in base and second bin).
