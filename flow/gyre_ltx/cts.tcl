@@ -5,7 +5,7 @@
 # The partitions' and SRAMs' clock pins leave the list of macro pins that
 # the common script hangs on register leaves.  A partition's own tree delays its registers by about as
 # much as the top's tree, so its pin is fed from higher up the top's tree
-# (cts_post.tcl), early by the insertion delay that its view gives.
+# (cts_post.tcl), early by about the insertion delay that its view gives.
 set partition_clock_pins {}
 set sram_clock_pins {}
 foreach pair $detached {
@@ -38,8 +38,16 @@ proc view_insertion_delay {lib_file pin_name} {
   return $value
 }
 
-set partition_lead [view_insertion_delay [lindex $::env(BLOCK_SLOW_LIBS) 0] clk]
-puts [format "cts: partition insertion delay from its view %.1f ps" $partition_lead]
+# The view's insertion is 254.0 ps at SS, but after routing the partition's
+# flops were clocked 264.5 ps and its SRAMs 292.7 ps after its pin, on
+# average (run mend_3, own check clocks_hierarchy, on the partition's own
+# extraction).  The own check holds each group's mean within the
+# clock window of the top's flops, so the pins aim at the middle of the
+# two groups: 24.6 ps more than the view's insertion.
+set partition_view_insertion [view_insertion_delay [lindex $::env(BLOCK_SLOW_LIBS) 0] clk]
+set partition_lead [expr {$partition_view_insertion + 24.6}]
+puts [format "cts: partition insertion delay from its view %.1f ps, aimed at %.1f ps" \
+  $partition_view_insertion $partition_lead]
 
 
 # ============================================================================

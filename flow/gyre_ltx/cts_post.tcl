@@ -461,7 +461,8 @@ foreach pair $sram_clock_pins {
 # Buffers go between the clock port and everything it drove before the
 # partitions' tree, one at a time, until the core registers' mean latency
 # is within half a buffer of the partitions' pin arrival plus their
-# insertion delay.  They stand beside the port.  The pins are timed again
+# registers' delay behind the pin (partition_lead, cts.tcl).  They stand
+# beside the port.  The pins are timed again
 # at each step, since the port's net gets shorter with the first buffer.
 set core_mean [register_mean clk]
 puts [format "cts: core registers %.1f ps, partitions' registers about %.1f ps" \
