@@ -38,12 +38,12 @@ proc view_insertion_delay {lib_file pin_name} {
   return $value
 }
 
-# The view's insertion is 254.0 ps at SS, but after routing the partition's
-# flops were clocked 264.5 ps and its SRAMs 292.7 ps after its pin, on
-# average (run mend_3, own check clocks_hierarchy, on the partition's own
-# extraction).  The own check holds each group's mean within the
-# clock window of the top's flops, so the pins aim at the middle of the
-# two groups: 24.6 ps more than the view's insertion.
+# The pins aim at the middle of the partition's two register groups.  On
+# the partition's extracted layout at SS its flops are clocked 264.5 ps and
+# its SRAMs 292.7 ps after its pin on average, both later than the view's
+# insertion of 254.0 ps, so the middle lies 24.6 ps past the view's
+# insertion.  Each group's mean is to lie within the clock window of the
+# top's flops (own check clocks_hierarchy).
 set partition_view_insertion [view_insertion_delay [lindex $::env(BLOCK_SLOW_LIBS) 0] clk]
 set partition_lead [expr {$partition_view_insertion + 24.6}]
 puts [format "cts: partition insertion delay from its view %.1f ps, aimed at %.1f ps" \

@@ -5,12 +5,11 @@
 # The partitions' clock tree (cts_post.tcl) is a feed buffer beside the
 # clock port, a trunk to a point midway between the two pairs of partition
 # pins and a branch to each pair, each net 50 to 100 um long.  The tree
-# stage times it with placement wires.  The global router gave its trunk
-# net M2 and M3 guides for most of its length, although clock nets may not
-# use layers below CLOCK_MIN_ROUTING_LAYER, and routed so the partitions'
-# pins were reached 60 to 70 ps after the tree stage's estimate at SS
-# (run mend_3, section 8), which clocked the partitions' registers up to
-# 125 ps after the top's.  Every net of that tree that drives only its own
+# stage times it with placement wires.  The global router gives such a
+# net guides on M2 and M3 for most of its length, although clock nets may
+# not use layers below CLOCK_MIN_ROUTING_LAYER, and routed on them the
+# partitions' pins are reached tens of picoseconds after the tree stage's
+# estimate.  Every net of that tree that drives only its own
 # buffers gets new guides here, before detailed routing: a via stack from
 # M1 to M6 at its driver, M6 along the driver's gcell row to each load's
 # column, M7 along that column to the load's row, and a via stack from M7

@@ -8,6 +8,20 @@ source $::env(SCRIPTS_DIR)/common.tcl
 # Procedures, shared with the ECO rounds (eco/scripts/round.tcl)
 # ============================================================================
 
+# Markers in a report of the detailed router, one per violation.  A
+# report that is missing is an error, never a count of 0.
+proc route_violations {report} {
+  set channel [open $report r]
+  set violations 0
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+  return $violations
+}
+
 # The sorted pins of a net
 proc net_pins {net} {
   set pins {}
@@ -825,12 +839,13 @@ if {[info exists ::env(ECO_REPAIR)]} {
     # The router can stop on a pin without an access point (DRT-1231) on a
     # net that was not touched.  That net's wire is destroyed as well, and
     # the route is run again.
+    set route_command [list detailed_route \
+      -output_drc $build_dir/reports/eco_drc.rpt \
+      -droute_end_iter $::env(ROUTE_END_ITERATION) \
+      -verbose 1]
     for {set attempt 1} {1} {incr attempt} {
       set route_log $build_dir/reports/eco_route_$attempt.log
-      set route_command [list detailed_route \
-        -output_drc $build_dir/reports/eco_drc.rpt \
-        -droute_end_iter $::env(ROUTE_END_ITERATION) \
-        -verbose 1]
+      file delete -force $build_dir/reports/eco_drc.rpt
       if {![catch {tee -file $route_log $route_command} message]} {
         break
       }
@@ -849,6 +864,22 @@ if {[info exists ::env(ECO_REPAIR)]} {
         puts "eco: $pin has no access point, its net is routed again"
       }
       global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+    }
+    # The router ends after ROUTE_END_ITERATION iterations whatever is left,
+    # so the markers of its report are counted.  A route that leaves any is
+    # run again from its own result, at most twice, and a database with
+    # markers left is not handed on.
+    for {set rerun 1} {1} {incr rerun} {
+      set violations [route_violations $build_dir/reports/eco_drc.rpt]
+      puts "eco: detailed route left $violations routing violations"
+      if {!$violations} {
+        break
+      }
+      if {$rerun > 2} {
+        error "eco: $violations routing violations left after three detailed routes"
+      }
+      file delete -force $build_dir/reports/eco_drc.rpt
+      tee -file $build_dir/reports/eco_route_rerun_$rerun.log $route_command
     }
   }
   if {![design_is_routed -verbose]} {
