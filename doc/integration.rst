@@ -214,11 +214,14 @@ with setup +7.5 ps and hold +12.3 ps after one round that gives its four
 scan outputs stronger SLVT drivers (run mend_3). The top on the mended RTL
 signs off at 980.4 ps with setup +3.5 ps and hold +3.2 ps (run mend_2), and
 at 941.2 ps with setup +9.9 ps and hold +3.2 ps after five ECO rounds that
-touched 782 of its instances (1.26%) (run mend_3). On that base the
-partitions' registers are clocked 80 to 126 ps after the top's at SS, where
-the Gyre-LTX Specification, section 4.4, aims them at the top's registers'
-mean latency; sign-off and flat timing time the paths across the levels
-with those latencies, and pass in both bins.
+touched 782 of its instances (1.26%) (run mend_3). On that layout, made
+with the flow before the top's tree stage aimed the partitions' clock pins
+and routed their trunk as the Gyre-LTX Specification, section 4.4, now
+describes, the partitions' registers are clocked 80 to 126 ps after the
+top's at SS; sign-off and flat timing time the paths across the levels
+with those latencies, and pass in both bins. No finished layout of the
+present flow has been judged yet (run signoff_5 of the Gyre-LTX Run
+Register).
 
 Release 1.0's second-bin partition signs off at 941.2 ps with setup
 +29.9 ps at the slow corner and hold +5.6 ps at the fast corner, with no

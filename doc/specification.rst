@@ -782,10 +782,18 @@ The top sets three branches by hand once its tree is built:
    later.
 2. Each flowset SRAM is clocked 40 ps ahead of the core registers, which gives
    its read path, the longest of the F2 stage, that much more time.
-3. Each partition's ``clk`` pin joins the net that is reached at the core
-   registers' mean latency less the partition's own insertion delay. That
-   delay is the rise of the ``max_clock_tree_path`` arc of the partition's
-   slow-corner timing view.
+3. The partitions' ``clk`` pins get a tree of their own from the clock
+   port: a buffer beside the port, a trunk to a point midway between the
+   two pairs of pins, a branch buffer midway between the pins of each pair
+   and a buffer beside each pin. Every net of that tree that drives only
+   its own buffers is routed on M6 and M7 alone. The core registers' tree
+   is delayed at its root until their mean latency equals the pins' mean
+   arrival plus the partition's lead: the rise of the
+   ``max_clock_tree_path`` arc of the partition's slow-corner timing view
+   (254.0 ps) and 24.6 ps more, the middle of the partition's flops and
+   SRAMs, which its extracted layout clocks 264.5 ps and 292.7 ps after its
+   pin on average, so that the partitions' registers are clocked with the
+   core registers.
 
 5 Ports
 =======

@@ -88,6 +88,9 @@ mend_3 (941.2 ps)             gyre_link   sign-off   +7.5        0           +12
 mend_3 ECO r2 (941.2 ps)      gyre_ltx    route      -8.7        -19.6       +5.8    0         0       96,097 die
 mend_3 ECO r5 (941.2 ps)      gyre_ltx    route      +9.9        0           +5.8    0         0       96,097 die
 mend_3 (941.2 ps)             gyre_ltx    sign-off   +9.9        0           +3.2    0         0       96,097 die
+mend_4                        gyre_ltx    groute     -99.6       -825.3      -60.5   0         n/r     96,097 die
+mend_4 (routed)               gyre_ltx    route      -49.3       n/a         -11.7   0         0       96,097 die
+mend_4 (ECO pass 1)           gyre_ltx    route      -9.3        n/a         +3.5    0         n/a     96,097 die
 ============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and
@@ -169,3 +172,9 @@ The mend_3 rows come from the development run that reworks both levels'
 ECO rounds on run mend_2's base (runs/mend_3.rst): the partition's
 second-bin sign-off after its new round 2, the judges of the top's rounds
 2 and 5, and the top's second-bin sign-off (SIGNOFF PASS).
+The mend_4 rows come from the development run that takes the top from the
+tree stage on with the partitions' trunk routed on M6 and M7 and their
+pins aimed at the middle of their registers (runs/mend_4.rst): its global
+route, the post-route stage's judges of the routed database and after its
+first pass. That pass's detailed route was not read for markers (DRC
+n/a); the run ended in its second pass with its build folder.

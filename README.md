@@ -20,30 +20,37 @@ and the timeout fires at or above `ACK_TIMEOUT`. The testbench's run
 `mends` fails on the RTL before them and passes on main, and the flowset
 pipeline model checks the new pick (Gyre-LTX Protocol Models, section 5.3).
 
-Main is laid out by runs mend_1, mend_2 and mend_3 (`runs/mend_1.rst`,
-`runs/mend_2.rst`, `runs/mend_3.rst`), development runs in one build folder,
-started empty for run mend_1 and made stage by stage with the make targets
-of `make signoff`, on the flow with spare cells (Gyre-LTX Integration Notes,
-section 11). Run mend_2 mended the post-route stage, which now routes long
-nets of near-critical paths on M6 and M7 and buffers drivers that cannot be
-sized, and ran it again on run mend_1's routed top. Run mend_3 reworked the
-ECO rounds of both levels for that base and made the second bin:
+**Main is not signed off.** The last finished layout of main's RTL is
+that of runs mend_1, mend_2 and mend_3 (`runs/mend_1.rst`,
+`runs/mend_2.rst`, `runs/mend_3.rst`), development runs in one build
+folder, started empty for run mend_1 and made stage by stage with the make
+targets of `make signoff`, with the flow as it stood at commit `b0f49df`
+(spare cells, Gyre-LTX Integration Notes, section 11; long nets of
+near-critical paths routed on M6 and M7 after routing). Its four sign-offs
+pass, but the own targets script fails on the clock arrival across the
+levels (see the open list). The flow on main has changed since: the top's
+tree stage aims the partitions' clock pins and its route stage routes
+their clock trunk on M6 and M7 (commit `3c81c9a`, Gyre-LTX Specification,
+section 4.4), and the post-route stage fails on routing violations that
+its detailed route leaves (`753399e`). That flow has not yet made a
+finished layout: run mend_4 took the top from the tree stage into the
+post-route stage before its build folder was lost (`runs/mend_4.rst`), and
+run signoff_5, `make signoff RECORD=--record` on a clean clone of
+`753399e` with an empty build folder, had not ended when this was written
+(`runs/signoff_5.rst`). The last finished layout gives:
 
-| Configuration | Result on main |
+| Configuration | Result of runs mend_1 to mend_3 (flow at `b0f49df`) |
 |---|---|
 | `gyre_link` (980.4 ps) | `SIGNOFF PASS`, setup +28.7 ps at SS, hold +12.1 ps at FF, with `--record` (run mend_2, on run mend_1's database) |
 | `gyre_link_eco` (941.2 ps) | `SIGNOFF PASS`, setup +7.5 ps, hold +12.3 ps, its four scan output drivers resized (0.06% of instances touched by sign-off's count), with `--record` (run mend_3) |
 | `gyre_ltx` (980.4 ps) | `SIGNOFF PASS`, setup +3.5 ps at SS (`u_link3/scan_out[3]` to `scan_out[15]`), hold +3.2 ps at FF, with `--record` (run mend_2) |
 | `gyre_ltx_eco` (941.2 ps) | `SIGNOFF PASS`, setup +9.9 ps at SS (`sweep_busy` to the pick's `best_all_q[6]`), hold +3.2 ps at FF, 1.26% of instances touched, with `--record` (run mend_3) |
 
-Flat timing passes in both bins (`FLAT PASS`; second bin func setup +0.2
-ps at SS, from `ing0_valid` to port 0's `ready_q`, see the open list). The
-own scripts pass in both bins except one target, the clock arrival across
-the levels (see the open list below). The release run (`make signoff
-RECORD=--record` from an empty build folder, then `signoff run ...
---release`) has not run on main. `runs/signoff.csv` holds run mend_2's
-rows for the partition's and the top's first bin and run mend_3's for
-both second bins.
+On that layout flat timing passes in both bins (`FLAT PASS`; second bin
+func setup +0.2 ps at SS, from `ing0_valid` to port 0's `ready_q`), and
+the own scripts pass in both bins except the clock arrival across the
+levels. `runs/signoff.csv` holds run mend_2's rows for the partition's
+and the top's first bin and run mend_3's for both second bins.
 
 The signed-off release is **release 1.0**, commit `8e721f5`, on the RTL
 before the mends (frozen at `cbbf34f`), without spare cells. All four
@@ -61,14 +68,14 @@ Its flow is part of main, and run spares_1 (`runs/link_spares.rst`,
 ## Targets and results
 
 Each figure names its run, recorded in `runs/`. Runs mend_1, mend_2 and
-mend_3 are main's RTL, on one base;
+mend_3 are main's RTL, on one base, with the flow at `b0f49df`;
 runs signoff_2 and signoff_4 are release 1.0's, on the RTL before the
 mends, and run signoff_4 measured every figure of signoff_2 again with the
 same result. Sign-off figures are at 980.4 ps, or 941.2 ps where the row
 says so, on extracted parasitics with 5% OCV and 10% on the typical-only
 SRAM views, so every figure that rests on an SRAM is an estimate.
 
-| Target | Specification | Main (runs mend_1 to mend_3) | Release 1.0 (runs signoff_2 and signoff_4) |
+| Target | Specification | Main's RTL, flow at `b0f49df` (runs mend_1 to mend_3) | Release 1.0 (runs signoff_2 and signoff_4) |
 |---|---|---|---|
 | Setup at 980.4 ps, partition | WNS >= 0, every mode and corner | +28.7 ps (func, SS), sign-off (mend_2) | +66.2 ps, sign-off |
 | Hold with 8 ps uncertainty, partition | WNS >= 0 at every corner | +12.1 ps (FF), sign-off (mend_2) | +5.6 ps, sign-off |
@@ -154,17 +161,21 @@ coverage and mutants above their bars; constraints for both modes; the flow
 from synthesis to GDS and hand-off views, with spare cells in both levels'
 place stage, post-route hold repair in a session of each corner that
 misses alone, and long nets of near-critical paths routed on M6 and M7
-after routing; both levels on main's RTL in both bins (runs mend_2 and
-mend_3: `SIGNOFF PASS gyre_link`, `SIGNOFF PASS gyre_link_eco`, `SIGNOFF
-PASS gyre_ltx` and `SIGNOFF PASS gyre_ltx_eco`, each with `--record`), and
-flat timing of both bins (`FLAT PASS`). Release 1.0 (commit `8e721f5`) is
-signed off in both bins at both levels, as above.
+after routing. Release 1.0 (commit `8e721f5`) is signed off in both bins
+at both levels, as above.
 
-Every ECO round of release 1.0 runs on main's base too, in the form that
-run mend_3 gave it (`eco/gyre_ltx/round1.tcl` to `round5.tcl`,
-`eco/gyre_link/round1.tcl`), and the partition has a second round, so no
-ECO script or patch is left that main's layout does not need. Release
-1.0's forms of the rounds run at commit `8e721f5`.
+Not closed: main's layout. Runs mend_2 and mend_3 gave `SIGNOFF PASS` with
+`--record` for all four configurations and `FLAT PASS` in both bins with
+the flow at `b0f49df`, but the own targets script fails there (open list).
+The flow on main, with the top's new tree and trunk, has made no finished
+layout yet (runs mend_4 and signoff_5).
+
+Every ECO round of release 1.0 runs on run mend_3's base too, in the form
+that run mend_3 gave it (`eco/gyre_ltx/round1.tcl` to `round5.tcl`,
+`eco/gyre_link/round1.tcl`), and the partition has a second round.
+Whether the base of main's flow needs these rounds or others is known only
+once its second bin has run. Release 1.0's forms of the rounds run at
+commit `8e721f5`.
 
 How run signoff_2 was made, so that it can be judged: `make signoff` began
 on an empty build folder at commit `5614128` and was moved forward to
@@ -204,38 +215,33 @@ signoff_4, section 7).
 
 Open, as listed in `signoff/pending` and in `runs/`:
 
-- The own targets script fails in both bins of main: `clocks_hierarchy_SS`
-  and `_FF` find the partitions' registers clocked 80 to 126 ps (SS) and
-  67 to 99 ps (FF) after the top's, against its window of 5% of the
-  period (49.0 ps in the first bin, 47.1 ps in the second). The top's tree
-  (`flow/gyre_ltx/cts_post.tcl`) aimed the partitions' clock pins at 221 ps
-  by its wire estimate; extracted, they are reached at about 281 ps at SS.
-  The trunk's net from `clkbuf_partition_1` to the two branch buffers 99 um
-  either side is routed over 314 um, 54 um of it on M2, and its stage takes
-  127.5 ps: the global router gave it guides on M2 and M3 although the
-  clock's lowest routing layer is M4, and its own estimate at that stage
-  already reads the pins at 291 to 308 ps (run mend_3, section 8). The specification sets no skew limit across the levels, and
-  sign-off and flat timing, which time the paths across the levels with
-  these latencies, pass. The late partitions cost margin at the ports in
-  flat timing, whose mean clock arrival counts the partitions' registers:
-  there the port budgets refer to a register clocked 27.3 ps later at SS
-  than the one of the top's sign-off (`spare_c63_ff0` at 494.8 ps against
-  port 3's `entry_q[287]` at 467.5 ps), and the second bin's path from
-  `ing0_valid` to port 0's `ready_q` reads +0.2 ps flat against +27.5 ps
-  at the top.
-  In a trial on run mend_2's global route database, the trunk's four long
-  nets given guides on M6 and M7 alone and routed again reached the pins
-  at 223.7 to 229.6 ps, 60 to 70 ps earlier; the partitions' SRAMs would
-  still come about 50 ps after the top's flops, since the tree aims with
-  the view's insertion of 254 ps where the partitions' flops come 264 ps
-  and their SRAMs 292 ps after the pin. Both changes need a new back end
-  of the top from the tree stage on, in both bins (runs mend_2, section
-  6, and mend_3, section 8). Every other own
-  check passes in both bins (scan flush of all 24 chains, four-state
-  simulation, SLVT share, SRAMs, credit return, IR drop, spares, spares
-  alike in base and second bin).
-- The release run from an empty build folder and the `--release` runs
-  have not run on main.
+- Clock arrival across the levels (`clocks_hierarchy` in
+  `signoff/pending`). On the last finished layout (runs mend_1 to mend_3,
+  flow at `b0f49df`) the own targets script fails `clocks_hierarchy_SS`
+  and `_FF` in both bins: the partitions' registers are clocked 80 to
+  126 ps (SS) and 67 to 99 ps (FF) after the top's, against its window of
+  5% of the period (49.0 ps in the first bin, 47.1 ps in the second).
+  There the global router gave the partitions' clock trunk M2 and M3
+  guides, so their pins were reached 60 to 70 ps after the tree stage's
+  estimate, and the tree aimed the pins with the view's insertion, which
+  lies below both of the partition's register groups (run mend_3,
+  section 8). The flow on main routes that trunk on M6 and M7 and aims
+  the pins at the middle of the two groups (Gyre-LTX Specification,
+  section 4.4). On run mend_4's routed top, read by a scratch script
+  outside the flow, the partitions' flops came 3.7 to 8.3 ps before the
+  top's and their SRAMs 20.0 to 24.5 ps after at SS, but no own script,
+  sign-off or flat timing has run on a finished layout of that flow.
+  Every other own check passes in both bins of the last finished layout
+  (scan flush of all 24 chains, four-state simulation, SLVT share, SRAMs,
+  credit return, IR drop, spares, spares alike in base and second bin). On
+  it, the late partitions cost margin at the ports in flat timing, whose
+  mean clock arrival counts the partitions' registers: the second bin's
+  path from `ing0_valid` to port 0's `ready_q` reads +0.2 ps flat against
+  +27.5 ps at the top.
+- Main is not signed off: no `make signoff` from a clean checkout with an
+  empty build folder has finished on main's RTL, and no `--release` run
+  has run on it. Run signoff_5, the first such run, had not ended when this
+  was written.
 - An ordered head whose flow still holds flits on a stopped link waits for
   the link's restart, as order requires, so a partner that never returns
   stops that head's port (Specification, section 2.1.4). The flowset
