@@ -816,6 +816,22 @@ if {[info exists ::env(ECO_REPAIR)]} {
     }
     close $channel
   }
+  # Nets of the pins that an earlier routing session of this pass found
+  # without an access point are routed again as well
+  if {[info exists ::env(ECO_NO_ACCESS)] && [file exists $::env(ECO_NO_ACCESS)]} {
+    set channel [open $::env(ECO_NO_ACCESS)]
+    foreach pin [lsort -unique [split [string trim [read $channel]] "\n"]] {
+      if {$pin eq ""} {
+        continue
+      }
+      set net [[iterm_of_pin $block $pin] getNet]
+      if {$net ne "NULL"} {
+        dict set rerouted [$net getName] $net
+        puts "eco: $pin had no access point, its net is routed again"
+      }
+    }
+    close $channel
+  }
   drop_rerouted_wires $block $rerouted
   puts [format "eco: %d instances new, resized, swapped or moved (%d flavour swaps keep their wires); %d nets rerouted, %d of them promoted" \
     $touched_insts $swapped [dict size $rerouted] [llength $promoted]]
@@ -837,33 +853,29 @@ if {[info exists ::env(ECO_REPAIR)]} {
     puts "eco: every wire kept, no routing"
   } else {
     # The router can stop on a pin without an access point (DRT-1231) on a
-    # net that was not touched.  That net's wire is destroyed as well, and
-    # the route is run again.
+    # net that was not touched.  A second detailed_route in the same
+    # session starts from the router's state of the stopped one, markers
+    # and all, and does not recover.  So the session names the pins in
+    # ECO_NO_ACCESS and stops, and the pass runs the session again in a new
+    # process, which destroys those nets' wires as well.
     set route_command [list detailed_route \
       -output_drc $build_dir/reports/eco_drc.rpt \
       -droute_end_iter $::env(ROUTE_END_ITERATION) \
       -verbose 1]
-    for {set attempt 1} {1} {incr attempt} {
-      set route_log $build_dir/reports/eco_route_$attempt.log
-      file delete -force $build_dir/reports/eco_drc.rpt
-      if {![catch {tee -file $route_log $route_command} message]} {
-        break
-      }
-      set channel [open $route_log]
+    file delete -force $build_dir/reports/eco_drc.rpt
+    if {[catch {tee -file $::env(ECO_ROUTE_LOG) $route_command} message]} {
+      set channel [open $::env(ECO_ROUTE_LOG)]
       set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
       close $channel
-      if {$attempt >= 3 || ![llength $pins]} {
+      if {![llength $pins] || ![info exists ::env(ECO_NO_ACCESS)]} {
         error $message
       }
-      global_route -start_incremental
+      set channel [open $::env(ECO_NO_ACCESS) a]
       foreach {line pin} $pins {
-        set net [[iterm_of_pin $block $pin] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: $pin has no access point, its net is routed again"
+        puts $channel $pin
       }
-      global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+      close $channel
+      error "eco: [expr {[llength $pins] / 2}] pins without access point, written to $::env(ECO_NO_ACCESS)"
     }
     # The router ends after ROUTE_END_ITERATION iterations whatever is left,
     # so the markers of its report are counted.  A route that leaves any is
@@ -879,7 +891,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
         error "eco: $violations routing violations left after three detailed routes"
       }
       file delete -force $build_dir/reports/eco_drc.rpt
-      tee -file $build_dir/reports/eco_route_rerun_$rerun.log $route_command
+      tee -file [file rootname $::env(ECO_ROUTE_LOG)]_rerun_$rerun.log $route_command
     }
   }
   if {![design_is_routed -verbose]} {
@@ -907,6 +919,17 @@ if {[info exists ::env(ECO_REPAIR)]} {
 proc run_session {settings} {
   exec env {*}$settings [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) [info script] \
     >@ stdout 2>@ stderr
+}
+
+# Pins named in a file of pins without an access point; none if it is missing
+proc no_access_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set pins [lsort -unique [split [string trim [read $channel]] "\n"]]
+  close $channel
+  return [llength [lsearch -all -inline -not -exact $pins ""]]
 }
 
 proc judge {source spef} {
@@ -973,6 +996,8 @@ for {set pass 1} {1} {incr pass} {
   set promoted_file $build_dir/reports/eco_pass${pass}_promoted.txt
   file delete -force $promoted_file
   close [open $promoted_file w]
+  set no_access $build_dir/reports/eco_pass${pass}_no_access.txt
+  file delete -force $no_access
   set journal ""
   set last [expr {[llength $sessions] - 1}]
   file delete -force $build_dir/reports/eco_unchanged
@@ -987,10 +1012,22 @@ for {set pass 1} {1} {incr pass} {
       lappend settings ECO_UNROUTED=1 ECO_JOURNAL_OUT=$journal
       puts "eco: pass $pass repairs $text, and hands its edits on"
     } else {
-      lappend settings ECO_OUTPUT=$output
+      lappend settings ECO_OUTPUT=$output ECO_NO_ACCESS=$no_access
       puts "eco: pass $pass repairs $text and routes"
     }
-    run_session $settings
+    # A routing session that stops on pins without an access point is run
+    # again, at most three times in all, with those pins' nets rerouted too
+    for {set attempt 1} {1} {incr attempt} {
+      set route_log $build_dir/reports/eco_pass${pass}_route_$attempt.log
+      set pins_before [no_access_count $no_access]
+      if {![catch {run_session [concat $settings [list ECO_ROUTE_LOG=$route_log]]} message]} {
+        break
+      }
+      if {$index < $last || $attempt >= 3 || [no_access_count $no_access] <= $pins_before} {
+        error $message
+      }
+      puts "eco: pass $pass routes again in a new session, [no_access_count $no_access] pins without access point rerouted"
+    }
   }
   if {[file exists $build_dir/reports/eco_unchanged]} {
     puts "eco: pass $pass changed nothing, $source passes as it is"
