@@ -10,10 +10,20 @@ on a clean clone of commit ``753399e`` with an empty build folder (the
 build cache of runs mend_1 to mend_4 was gone). It is the first such run
 of main's RTL (commit ``a3618d0``) and of the flow with the top's new tree
 stage and trunk routing (``3c81c9a``) and the post-route stage's count of
-routing violations (``753399e``). The clone was not moved. Stages are
-content-hashed, so the run can go on in a later session from the stage it
-had reached, if its folder is still there; this record holds what had run
-when it was written.
+routing violations (``753399e``). Stages are content-hashed, so the run
+can go on in a later session from the stage it had reached, if its folder
+is still there; this record holds what had run when it was written.
+
+At 00:50 the make was stopped (its process group, by its id) in the top's
+post-route stage (section 3), the clone was moved to commit ``d28b671``,
+whose ``flow/scripts/eco.tcl`` routes again in a new session after a pin
+without access point, and the same command started again in the same
+folder. The partition's post-route stage ran again on the changed script
+and wrote the same database (sha256), so its final database and views, and
+the top's stages up to detailed route, were up to date; the partition's
+sign-off in both bins began again from its start, and the top's
+post-route stage from its start. Since the clone was moved, this run is
+not a release run of one commit from an empty build folder.
 
 2 Partition
 ===========
@@ -40,4 +50,34 @@ for both levels (2 of 2 items each).
 3 Top
 =====
 
-Not yet written.
+Stage times in seconds: synth 64, floorplan 126, gpl 154, place 44, cts
+643, grt 825, route 3,192. The tree stage, global route and detailed route
+report the figures of run mend_4::
+
+    cts: core registers 496.2 ps, axi_clk registers 474.4 ps
+    cts: u_link0/clk reached at 222.6 ps
+    cts: u_link1/clk reached at 222.3 ps
+    cts: u_link2/clk reached at 222.1 ps
+    cts: u_link3/clk reached at 221.8 ps
+    grt at 980.4 ps (SS): setup WNS -99.6 ps TNS -825.3 ps, hold WNS 23.3 ps TNS 0.0 ps
+    grt at 980.4 ps (FF): setup WNS 123.3 ps TNS 0.0 ps, hold WNS -60.5 ps TNS -60.5 ps
+    (route: violations 28,845, 7,622, 6,854, 468, 33, 2, 2, 0)
+
+The tree's hold repair inserted 11,269 hold buffers. The post-route
+stage's first pass, at ``753399e``, made the edits of run mend_4 (259
+instances, 350 nets rerouted, 10 promoted to M6 and M7), and its detailed
+route stopped as there::
+
+    Completing 90% with 3383 violations.
+    [ERROR DRT-1231] Pin u_datapath.g_port\[2\].u_flowset.f2_window_low\[7\]$_DFFE_PP_/SE does not have access point
+
+The stage destroyed that net's wire and called ``detailed_route`` again in
+the same session. That route began its first iteration at the stopped
+one's count and rose from it::
+
+    Completing 10% with 3383 violations.
+    Completing 20% with 9637 violations.
+
+so the router had kept the stopped route's state. That route was stopped
+with the make, and ``d28b671`` runs the route again in a new session
+instead (section 1).

@@ -32,11 +32,13 @@ levels (see the open list). The flow on main has changed since: the top's
 tree stage aims the partitions' clock pins and its route stage routes
 their clock trunk on M6 and M7 (commit `3c81c9a`, Gyre-LTX Specification,
 section 4.4), and the post-route stage fails on routing violations that
-its detailed route leaves (`753399e`). That flow has not yet made a
+its detailed route leaves (`753399e`) and routes again in a new session
+after a pin without access point (`d4cc880`). That flow has not yet made a
 finished layout: run mend_4 took the top from the tree stage into the
 post-route stage before its build folder was lost (`runs/mend_4.rst`), and
-run signoff_5, `make signoff RECORD=--record` on a clean clone of
-`753399e` with an empty build folder, had not ended when this was written
+run signoff_5, `make signoff RECORD=--record` begun on a clean clone of
+`753399e` with an empty build folder and moved to `d28b671` in the top's
+post-route stage, had not ended when this was written
 (`runs/signoff_5.rst`). The last finished layout gives:
 
 | Configuration | Result of runs mend_1 to mend_3 (flow at `b0f49df`) |
@@ -240,8 +242,9 @@ Open, as listed in `signoff/pending` and in `runs/`:
   +27.5 ps at the top.
 - Main is not signed off: no `make signoff` from a clean checkout with an
   empty build folder has finished on main's RTL, and no `--release` run
-  has run on it. Run signoff_5, the first such run, had not ended when this
-  was written.
+  has run on it. Run signoff_5 began as such a run, but its clone was
+  moved to a later commit in the top's post-route stage, so it is a
+  development run.
 - An ordered head whose flow still holds flits on a stopped link waits for
   the link's restart, as order requires, so a partner that never returns
   stops that head's port (Specification, section 2.1.4). The flowset
