@@ -816,7 +816,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
     }
     close $channel
   }
-  # Nets of the pins that an earlier routing session of this pass found
+  # Nets of the pins that an earlier routing session of the stage found
   # without an access point are routed again as well
   if {[info exists ::env(ECO_NO_ACCESS)] && [file exists $::env(ECO_NO_ACCESS)]} {
     set channel [open $::env(ECO_NO_ACCESS)]
@@ -863,7 +863,9 @@ if {[info exists ::env(ECO_REPAIR)]} {
       -droute_end_iter $::env(ROUTE_END_ITERATION) \
       -verbose 1]
     file delete -force $build_dir/reports/eco_drc.rpt
-    if {[catch {tee -file $::env(ECO_ROUTE_LOG) $route_command} message]} {
+    # The router's output goes to its own log alone, so that a stop that
+    # the pass handles leaves no error line in the stage's log
+    if {[catch {tee -quiet -file $::env(ECO_ROUTE_LOG) $route_command} message]} {
       set channel [open $::env(ECO_ROUTE_LOG)]
       set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
       close $channel
@@ -891,7 +893,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
         error "eco: $violations routing violations left after three detailed routes"
       }
       file delete -force $build_dir/reports/eco_drc.rpt
-      tee -file [file rootname $::env(ECO_ROUTE_LOG)]_rerun_$rerun.log $route_command
+      tee -quiet -file [file rootname $::env(ECO_ROUTE_LOG)]_rerun_$rerun.log $route_command
     }
   }
   if {![design_is_routed -verbose]} {
@@ -958,6 +960,11 @@ proc judge {source spef} {
 # routes, because each detailed route of the top takes about an hour.
 set source 6_2_route.odb
 set spef $::env(ECO_SPEF)
+# Pins without an access point, kept for every later pass: on the top the
+# same pin stopped the router in two passes, each time after its net had
+# been routed again
+set no_access $build_dir/reports/eco_no_access.txt
+file delete -force $no_access
 for {set pass 1} {1} {incr pass} {
   set judged [judge $source $spef]
   set setup 1e9
@@ -996,8 +1003,6 @@ for {set pass 1} {1} {incr pass} {
   set promoted_file $build_dir/reports/eco_pass${pass}_promoted.txt
   file delete -force $promoted_file
   close [open $promoted_file w]
-  set no_access $build_dir/reports/eco_pass${pass}_no_access.txt
-  file delete -force $no_access
   set journal ""
   set last [expr {[llength $sessions] - 1}]
   file delete -force $build_dir/reports/eco_unchanged
