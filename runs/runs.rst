@@ -91,6 +91,11 @@ mend_3 (941.2 ps)             gyre_ltx    sign-off   +9.9        0           +3.
 mend_4                        gyre_ltx    groute     -99.6       -825.3      -60.5   0         n/r     96,097 die
 mend_4 (routed)               gyre_ltx    route      -49.3       n/a         -11.7   0         0       96,097 die
 mend_4 (ECO pass 1)           gyre_ltx    route      -9.3        n/a         +3.5    0         n/a     96,097 die
+signoff_5                     gyre_link   sign-off   +28.7       0           +12.1   0         0       11,268 die
+signoff_5 (941.2 ps)          gyre_link   sign-off   +7.5        0           +12.3   0         0       11,268 die
+signoff_5                     gyre_ltx    groute     -99.6       -825.3      -60.5   0         n/r     96,097 die
+signoff_5 (routed)            gyre_ltx    route      -49.3       n/a         -11.7   0         0       96,097 die
+signoff_5 (post-route)        gyre_ltx    route      +9.0        n/a         +2.9    0         0       96,097 die
 ============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and
@@ -178,3 +183,9 @@ pins aimed at the middle of their registers (runs/mend_4.rst): its global
 route, the post-route stage's judges of the routed database and after its
 first pass. That pass's detailed route was not read for markers (DRC
 n/a); the run ended in its second pass with its build folder.
+The signoff_5 rows come from make signoff on a clean clone, moved to a
+later commit in the top's post-route stage (runs/signoff_5.rst): the
+partition's sign-off in both bins, the top's global route and the
+post-route stage's judges of the routed database and after its third
+pass, whose result the stage then removed for the router's error lines
+in its log.

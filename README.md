@@ -32,13 +32,18 @@ levels (see the open list). The flow on main has changed since: the top's
 tree stage aims the partitions' clock pins and its route stage routes
 their clock trunk on M6 and M7 (commit `3c81c9a`, Gyre-LTX Specification,
 section 4.4), and the post-route stage fails on routing violations that
-its detailed route leaves (`753399e`) and routes again in a new session
-after a pin without access point (`d4cc880`). That flow has not yet made a
-finished layout: run mend_4 took the top from the tree stage into the
-post-route stage before its build folder was lost (`runs/mend_4.rst`), and
-run signoff_5, `make signoff RECORD=--record` begun on a clean clone of
-`753399e` with an empty build folder and moved to `d28b671` in the top's
-post-route stage, had not ended when this was written
+its detailed route leaves (`753399e`), routes again in a new session after
+a pin without access point (`d4cc880`) and keeps the router's own lines out
+of its log (`44ddb2e`). That flow has not yet made a finished layout: run
+mend_4 took the top from the tree stage into the post-route stage before
+its build folder was lost (`runs/mend_4.rst`). Run signoff_5, `make
+signoff RECORD=--record` begun on a clean clone of `753399e` with an empty
+build folder and moved to `d28b671` in the top's post-route stage, signed
+off the partition in both bins with the figures below and ran the top's
+post-route stage through three passes to setup +9.0 ps at SS and hold
++2.9 ps at FF, but the stage then failed on the router's error lines in
+its log and removed its database; the top's final database, sign-off,
+second bin, own scripts and flat timing have not run on main's flow
 (`runs/signoff_5.rst`). The last finished layout gives:
 
 | Configuration | Result of runs mend_1 to mend_3 (flow at `b0f49df`) |
@@ -229,9 +234,11 @@ Open, as listed in `signoff/pending` and in `runs/`:
   lies below both of the partition's register groups (run mend_3,
   section 8). The flow on main routes that trunk on M6 and M7 and aims
   the pins at the middle of the two groups (Gyre-LTX Specification,
-  section 4.4). On run mend_4's routed top, read by a scratch script
-  outside the flow, the partitions' flops came 3.7 to 8.3 ps before the
-  top's and their SRAMs 20.0 to 24.5 ps after at SS, but no own script,
+  section 4.4). Run by hand on the last pass database of run signoff_5's
+  top post-route stage, which the flow did not hand on, the targets
+  script passes `clocks_hierarchy_SS` and `_FF` at 980.4 ps: the
+  partitions' flops come 2 to 7 ps before the top's flops and their SRAMs
+  21 to 26 ps after at SS (Run signoff_5, section 4). No own script,
   sign-off or flat timing has run on a finished layout of that flow.
   Every other own check passes in both bins of the last finished layout
   (scan flush of all 24 chains, four-state simulation, SLVT share, SRAMs,
@@ -245,6 +252,11 @@ Open, as listed in `signoff/pending` and in `runs/`:
   has run on it. Run signoff_5 began as such a run, but its clone was
   moved to a later commit in the top's post-route stage, so it is a
   development run.
+- The top's post-route stage has not run at `44ddb2e`. In run signoff_5
+  one pin, the SE pin of `f2_window_low[7]` in port 2's flowset, had no
+  access point in the router in two passes, each after its net had been
+  routed again; the stage now reroutes that net in every later pass, but
+  why the pin loses its access point was not found.
 - An ordered head whose flow still holds flits on a stopped link waits for
   the link's restart, as order requires, so a partner that never returns
   stops that head's port (Specification, section 2.1.4). The flowset
