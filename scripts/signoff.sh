@@ -8,6 +8,10 @@ cd "$(dirname "$0")/.."
 # signoff.sh [--record]: --record renews runs/signoff.csv from this run
 record=${1:-}
 threads=${THREADS:-8}
+# The top's flow and its second bin run alone on the machine once the
+# partition's steps are done, and most of their time is detailed routing,
+# which uses every thread that it is given: they take TOP_THREADS
+top_threads=${TOP_THREADS:-$threads}
 jobs=${SIGNOFF_JOBS:-8}
 
 passed=0
@@ -34,7 +38,7 @@ step link_flow make --no-print-directory link-handoff THREADS="$threads"
 # own that is printed when it ends
 top_flow_log=build/signoff_top_flow.log
 echo "signoff: top_flow started beside the partition's steps, log $top_flow_log"
-make --no-print-directory top-handoff THREADS="$threads" > "$top_flow_log" 2>&1 &
+make --no-print-directory top-handoff THREADS="$top_threads" > "$top_flow_log" 2>&1 &
 top_flow_pid=$!
 step link_signoff signoff run signoff/gyre_link.toml -j "$jobs" $record
 
@@ -56,7 +60,7 @@ step top_signoff signoff run signoff/gyre_ltx.toml -j "$jobs" $record
 # run after the top's sign-off and not beside it: a round's detailed route
 # (about 27 GB) beside a top sign-off (the command itself held 9 GB, and
 # its checks more) ran the machine's 47 GB out of memory (run signoff_4).
-step top_eco_flow make --no-print-directory top-eco-handoff THREADS="$threads"
+step top_eco_flow make --no-print-directory top-eco-handoff THREADS="$top_threads"
 step top_eco_signoff signoff run signoff/gyre_ltx_eco.toml -j "$jobs" $record
 
 # Own scripts on the routed databases and both levels' reports
