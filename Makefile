@@ -35,6 +35,7 @@ help:
 	@echo "                       the same for the top, read with the partition's ECO views"
 	@echo "make model             Murphi models of the link protocol and the flowset pipeline"
 	@echo "make signoff           every level to GDS, sign-off, own scripts and flat timing"
+	@echo "make mutant-runs       bench runs that must fail on the RTL mutants of tests/mutants/list"
 	@echo "make own-checks        scan flush, four-state check and targets on the routed databases"
 	@echo "                       (CHECK_SUFFIX=_eco: on the second bin's databases)"
 	@echo "make flat-timing       flat timing of the block from both levels' sign-off results"
@@ -83,7 +84,7 @@ OWN_CHECKS    ?= scan-sim xsim targets
 
 CHECK_ENVIRONMENT = CHECK_SUFFIX=$(CHECK_SUFFIX) CHECKS_DIR=$(CHECKS_DIR)
 
-.PHONY: scan-sim xsim targets own-checks
+.PHONY: scan-sim xsim targets own-checks mutant-runs
 
 # Each script must also end on its passing line, so that one cut short fails.
 # The top's flush reads the partition's trace, so gyre_link goes first.
@@ -106,6 +107,14 @@ targets:
 	@$(CHECK_ENVIRONMENT) THREADS=$(CHECK_THREADS) bash scripts/check_targets.sh $(CHECK_STAGE) >$(CHECKS_DIR)/targets.out 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/targets.out; \
 	[ $$status -eq 0 ] && tail -1 $(CHECKS_DIR)/targets.out | grep -q "^TARGETS PASS"
+
+# Bench runs against the mutants of tests/mutants/list, which the sign-off
+# mutants check cannot judge on the top (signoff/pending, gyre_ltx:mutants)
+mutant-runs:
+	@mkdir -p $(CHECKS_DIR)
+	@bash scripts/mutant_runs.sh >$(CHECKS_DIR)/mutant_runs.out 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/mutant_runs.out; \
+	[ $$status -eq 0 ] && tail -1 $(CHECKS_DIR)/mutant_runs.out | grep -q "^MUTANT RUNS PASS"
 
 # Every script of OWN_CHECKS runs, and any failure fails the target
 own-checks:

@@ -1220,7 +1220,10 @@ below.
    * - ordered
      - Ordered flows at the least effective idle gap of 4, with heads
        refused by the allocator, a NAK on the old link, and flows of two VLs
-       whose hashes are equal.
+       whose hashes are equal. A head refused on a stopped link moves its
+       bucket while another flow of the same row has a packet unacknowledged
+       on its own link. That flow must keep its link, and the moved flow its
+       new one (section 2.1.4).
    * - fairness
      - Slow credit return, a stream of 2-flit packets against an 8-flit head
        of the same VL and link (the head is granted in the first cycle in

@@ -1233,6 +1233,165 @@ module gyre_ltx_tb;
       bench_error("no ordered flow moved to another link");
     end
     check_all_links();
+
+    test_bucket_change();
+  endtask
+
+  // ==========================================================================
+  // Bucket change after a refused head
+  // ==========================================================================
+
+  // Flow key with the given hash. The hash is linear in the key's low seven
+  // bits, so they are set to reach it.
+  function automatic logic [56:0] flow_with_hash(logic [6:0] hash);
+    logic [56:0] flow;
+    flow = 57'(random.next());
+    return flow ^ 57'(flow_hash(flow, core_hash_seed) ^ hash);
+  endfunction
+
+  function automatic bit packet_started(int port, int packet);
+    return packet < board.packet_count[port] && board.packet_start_time[port][packet] >= 0;
+  endfunction
+
+  // Two flows of one row and VL: one is refused on its stopped link and
+  // takes a new one, while the other still has a packet unacknowledged on
+  // its own link. The change of the first bucket must leave the second as
+  // it was, and the moved flow must stay on its new link within the gap.
+  task automatic test_bucket_change();
+    int          idle_gap;
+    int          port;
+    int          vl;
+    int          link_old;
+    int          link_new;
+    int          link_other;
+    int          link;
+    int          bucket_moved;
+    int          bucket_other;
+    logic [7:0]  row;
+    bit          row_used [256];
+    logic [56:0] flow_moved;
+    logic [56:0] flow_other;
+    int          moved_first;
+    int          moved_refused;
+    int          moved_last;
+    int          other_first;
+    int          other_last;
+
+    for (int k = 0; k < LINKS; k++) begin
+      partner[k].nak_permille = 0;
+      partner[k].nak_replay_permille = 0;
+      partner[k].ack_permille = 1000;
+      partner[k].ack_hold = 0;
+    end
+    idle_gap = 600;
+    write_register(ADDR_IDLE_GAP, 32'(idle_gap));
+    core_reset(RESET_MIN_CYCLES + random.below(8));
+    run(48);
+
+    // Every round on one port, each in a fresh row. The rounds alternate
+    // between the two halves of a row, so a bucket that took its content
+    // from the row of the round before would read as empty.
+    port = random.below(PORTS);
+    for (int round = 0; round < 3; round++) begin
+      vl = random.below(4);
+      do begin
+        row = {3'(vl), 5'(random.next())};
+      end while (row_used[row]);
+      row_used[row] = 1;
+      bucket_moved = 2 * (round % 2) + random.below(2);
+      bucket_other = bucket_moved ^ 1;
+      flow_moved = flow_with_hash({row[4:0], 2'(bucket_moved)});
+      flow_other = flow_with_hash({row[4:0], 2'(bucket_other)});
+      link_old = random.below(LINKS);
+      link_other = (link_old + 1 + random.below(LINKS - 1)) % LINKS;
+
+      // First flow on the old link, acknowledged
+      for (int k = 0; k < LINKS; k++) begin
+        partner[k].request_pause(8'(1 << vl), k == link_old ? 16'd0 : 16'hFFFF);
+      end
+      run(PAUSE_MARGIN + 4);
+      moved_first = queue_packet(port, 3'(vl), 4, flow_moved);
+      wait_start(port, moved_first, 300, link);
+      if (link != link_old) begin
+        bench_error($sformatf("vl %0d head of port %0d took paused link %0d, not link %0d", vl, port, link, link_old));
+      end
+      wait_settled();
+
+      // Second flow on its own link, unacknowledged
+      partner[link_other].ack_hold = 1;
+      for (int k = 0; k < LINKS; k++) begin
+        partner[k].request_pause(8'(1 << vl), k == link_other ? 16'd0 : 16'hFFFF);
+      end
+      run(PAUSE_MARGIN + 4);
+      other_first = queue_packet(port, 3'(vl), 4, flow_other);
+      wait_start(port, other_first, 300, link);
+      if (link != link_other) begin
+        bench_error($sformatf("vl %0d head of port %0d took paused link %0d, not link %0d", vl, port, link,
+                              link_other));
+      end
+
+      // Old link stopped, second flow's link paused
+      for (int k = 0; k < LINKS; k++) begin
+        if (k != link_old) partner[k].request_pause(8'(1 << vl), k == link_other ? 16'hFFFF : 16'd0);
+      end
+      partner[link_old].up_request = 0;
+      while (partner[link_old].epoch_on) begin
+        step();
+      end
+      run(40);
+
+      // Within the gap the first flow stays on the stopped link, is refused
+      // there and takes a new one
+      moved_refused = queue_packet(port, 3'(vl), 4, flow_moved);
+      wait_start(port, moved_refused, 300, link_new);
+      if (board.packet_accept_time[port][moved_refused] - board.packet_accept_time[port][moved_first] >
+          idle_gap - 64) begin
+        bench_error($sformatf("bench: vl %0d flow of port %0d came back after %0d cycles, too near the idle gap",
+                              vl, port, board.packet_accept_time[port][moved_refused] -
+                              board.packet_accept_time[port][moved_first]));
+      end
+
+      // Both flows again, with every link of the row paused
+      run(16);
+      partner[link_new].request_pause(8'(1 << vl), 16'hFFFF);
+      run(PAUSE_MARGIN + 4);
+      moved_last = queue_packet(port, 3'(vl), 4, flow_moved);
+      other_last = queue_packet(port, 3'(vl), 4, flow_other);
+      wait_ingress_idle(300);
+      run(40);
+      if (packet_started(port, other_last)) begin
+        bench_error($sformatf("vl %0d flow of bucket %0d left link %0d for link %0d after bucket %0d of its row changed",
+                              vl, bucket_other, link_other, board.packet_link[port][other_last], bucket_moved));
+      end
+      if (packet_started(port, moved_last)) begin
+        bench_error($sformatf("vl %0d flow left its new link %0d for link %0d within the idle gap", vl, link_new,
+                              board.packet_link[port][moved_last]));
+      end
+
+      // Pauses end, the held acknowledgments follow
+      partner[link_new].request_pause(8'(1 << vl), 16'd0);
+      partner[link_other].request_pause(8'(1 << vl), 16'd0);
+      partner[link_other].ack_hold = 0;
+      wait_start(port, moved_last, 300, link);
+      if (link != link_new) begin
+        bench_error($sformatf("vl %0d flow moved from its new link %0d to link %0d within the idle gap", vl,
+                              link_new, link));
+      end
+      wait_start(port, other_last, 300, link);
+      if (link != link_other) begin
+        bench_error($sformatf("vl %0d flow of bucket %0d moved from link %0d to link %0d", vl, bucket_other,
+                              link_other, link));
+      end
+
+      // Old link back
+      partner[link_old].up_request = 1;
+      wait_running(link_old, 600);
+      partner[link_old].request_pause(8'(1 << vl), 16'd0);
+      wait_settled();
+      $display("bucket_change: port %0d row %0d, bucket %0d moved from link %0d to %0d, bucket %0d stayed on link %0d",
+               port, row, bucket_moved, link_old, link_new, bucket_other, link_other);
+    end
+    check_all_links();
   endtask
 
   // ==========================================================================
@@ -3101,6 +3260,10 @@ module gyre_ltx_tb;
       "timeout_lower":   test_timeout_lower();
       "timeout_saturate": test_timeout_saturate();
       "mends":           test_mends();
+      "bucket_change": begin
+        bring_up();
+        test_bucket_change();
+      end
       default:      bench_error($sformatf("unknown test %s", test_name));
     endcase
     if (board.outstanding() != 0) begin

@@ -146,7 +146,12 @@ and failed steps. `CI_JOBS` sets the cores of each sign-off run (8) and
 `signoff` on each level, the own scripts (`make own-checks`) and flat timing
 (`make flat-timing`), with the top's flow beside the partition's sign-off
 and second bin. It takes hours and runs outside CI;
-`make signoff RECORD=--record` renews `runs/signoff.csv`. Other targets:
+`make signoff RECORD=--record` renews `runs/signoff.csv`. `THREADS` sets
+the threads of each flow stage (8), `TOP_THREADS` those of the top's flow
+and second bin, which run alone once the partition's steps are done
+(`THREADS` unless given), and `SIGNOFF_JOBS` the cores of each sign-off
+run (8). A detailed route repeats exactly only at the same thread count,
+so a run record names the counts it ran with. Other targets:
 `make link-STAGE` and `make top-STAGE` for the stages synth, floorplan, gpl,
 place, cts, grt, route, eco and final (each stage is redone only when the
 content of its inputs changes), `make link-handoff` and `make top-handoff`
@@ -164,7 +169,8 @@ review table, corrected and describing the mended design; protocol models,
 with the new pick of a refused ordered head; RTL at full size with the four
 mends (commit `a3618d0`); testbench with twelve runs and an extra
 2.1-million-cycle run for a long counter, all passing on both levels, with
-coverage and mutants above their bars; constraints for both modes; the flow
+coverage above its bar, the partition's mutants above theirs and the top's
+not judged by sign-off (open list); constraints for both modes; the flow
 from synthesis to GDS and hand-off views, with spare cells in both levels'
 place stage, post-route hold repair in a session of each corner that
 misses alone, and long nets of near-critical paths routed on M6 and M7
@@ -180,8 +186,9 @@ layout yet (runs mend_4 and signoff_5).
 Every ECO round of release 1.0 runs on run mend_3's base too, in the form
 that run mend_3 gave it (`eco/gyre_ltx/round1.tcl` to `round5.tcl`,
 `eco/gyre_link/round1.tcl`), and the partition has a second round.
-Whether the base of main's flow needs these rounds or others is known only
-once its second bin has run. Release 1.0's forms of the rounds run at
+On the base that `make signoff` builds from commit `8f2b1e9` at its
+default thread counts, these rounds leave the top's second bin 9.1 ps short
+of setup at SS (open list). Release 1.0's forms of the rounds run at
 commit `8e721f5`.
 
 How run signoff_2 was made, so that it can be judged: `make signoff` began
@@ -247,12 +254,33 @@ Open, as listed in `signoff/pending` and in `runs/`:
   mean clock arrival counts the partitions' registers: the second bin's
   path from `ing0_valid` to port 0's `ready_q` reads +0.2 ps flat against
   +27.5 ps at the top.
+- The top's second bin misses setup at 941.2 ps. `make signoff` on a
+  clean checkout of `8f2b1e9` at its default thread counts fails
+  `gyre_ltx_eco` on setup at SS by 9.1 ps, from port 0's
+  `front_vl_select[7]` to the enable of a clock gate (3 of 19,815
+  endpoints), with 1.0955% of the instances touched, against the figures
+  that `runs/signoff.csv` holds from run mend_3 (+9.9 ps, 1.2648%). The
+  rounds' margins were set on run mend_2's base. No second bin of the new
+  base has been made in the runs of `runs/` yet, and the three items
+  stand in `signoff/pending`.
+- The sign-off mutants check cannot judge the top (`tool:` rows
+  `gyre_ltx:mutants` and `gyre_ltx_eco:mutants`). With no mutant on, it
+  fails run `ordered` on the RTL as Yosys reads it, where the write-back
+  of a changed bucket leaves the bucket invalid, while the bench check
+  passes that run on the RTL. `make mutant-runs` (`scripts/mutant_runs.sh`)
+  stands in for the mutants of `tests/mutants/list`: each must fail the
+  run named beside it, which must pass on the RTL as it is. It holds one
+  mutant, the inverted table read of the write-back in `ltx_flowset`
+  (line 178), and run `ordered` catches it ("moved from link 1 before
+  packet 832 was acknowledged"). It is not part of `make ci`, since its
+  two bench builds took 14 minutes each on a loaded machine.
 - Main is not signed off: no `make signoff` from a clean checkout with an
   empty build folder has finished on main's RTL, and no `--release` run
   has run on it. Run signoff_5 began as such a run, but its clone was
   moved to a later commit in the top's post-route stage, so it is a
   development run.
-- The top's post-route stage has not run at `44ddb2e`. In run signoff_5
+- No run recorded in `runs/` has finished the top's post-route stage
+  at `44ddb2e`. In run signoff_5
   one pin, the SE pin of `f2_window_low[7]` in port 2's flowset, had no
   access point in the router in two passes, each after its net had been
   routed again; the stage now reroutes that net in every later pass, but
