@@ -273,9 +273,12 @@ Open, as listed in `signoff/pending` and in `runs/`:
   mutant, the inverted table read of the write-back in `ltx_flowset`
   (line 178), and run `ordered` catches it ("moved from link 1 before
   packet 832 was acknowledged"). It is not part of `make ci`, since its
-  two bench builds took 14 minutes each on a loaded machine. Its failure on a bad
-  input (`tests/cases/mutant_uncaught.list`, the same mutant against run
-  `regs`) has not been seen yet.
+  two bench builds took 14 minutes each on a loaded machine. At commit
+  `21120d1`, run by hand, it passes on its list ("MUTANT RUNS PASS: 1 of 1
+  caught") and fails on its bad input (`tests/cases/mutant_uncaught.list`,
+  the same mutant against run `regs`): "FAIL mutant flowset_writeback_read:
+  +test=regs +seed=10 does not catch it (BENCH PASS)", "MUTANT RUNS FAIL:
+  1 of 1".
 - Main is not signed off: no `make signoff` from a clean checkout with an
   empty build folder has finished on main's RTL, and no `--release` run
   has run on it. Run signoff_5 began as such a run, but its clone was
