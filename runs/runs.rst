@@ -96,6 +96,13 @@ signoff_5 (941.2 ps)          gyre_link   sign-off   +7.5        0           +12
 signoff_5                     gyre_ltx    groute     -99.6       -825.3      -60.5   0         n/r     96,097 die
 signoff_5 (routed)            gyre_ltx    route      -49.3       n/a         -11.7   0         0       96,097 die
 signoff_5 (post-route)        gyre_ltx    route      +9.0        n/a         +2.9    0         0       96,097 die
+signoff_6                     gyre_link   sign-off   +28.7       0           +12.1   0         0       11,268 die
+signoff_6 (941.2 ps)          gyre_link   sign-off   +7.5        0           +12.3   0         0       11,268 die
+signoff_6                     gyre_ltx    groute     -99.6       -825.3      -60.5   0         n/r     96,097 die
+signoff_6 (routed)            gyre_ltx    route      -49.3       n/a         -11.7   0         0       96,097 die
+signoff_6 (post-route)        gyre_ltx    route      +9.0        n/a         +2.9    0         0       96,097 die
+s6 ECO r0 (941.2)             gyre_ltx    judged     -30.2       -4,895.5    +2.9    0         0       96,097 die
+s6 ECO r1 (941.2)             gyre_ltx    judged     -29.7       -458.1      +2.9    0         0       96,097 die
 ============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and
@@ -189,3 +196,10 @@ partition's sign-off in both bins, the top's global route and the
 post-route stage's judges of the routed database and after its third
 pass, whose result the stage then removed for the router's error lines
 in its log.
+The signoff_6 rows come from a development run from an empty build folder
+with the make targets of make signoff, moved from ``8f2b1e9`` to
+``21120d1`` in the top's post-route stage (runs/signoff_6.rst): the
+partition's sign-off in both bins, the top's global route and the
+post-route stage's judges of the routed database and after its third and
+last pass, and s6 ECO r0 and r1 the judges of the top's second bin at
+941.2 ps before and after round 1.

@@ -34,17 +34,18 @@ their clock trunk on M6 and M7 (commit `3c81c9a`, Gyre-LTX Specification,
 section 4.4), and the post-route stage fails on routing violations that
 its detailed route leaves (`753399e`), routes again in a new session after
 a pin without access point (`d4cc880`) and keeps the router's own lines out
-of its log (`44ddb2e`). That flow has not yet made a finished layout: run
-mend_4 took the top from the tree stage into the post-route stage before
-its build folder was lost (`runs/mend_4.rst`). Run signoff_5, `make
-signoff RECORD=--record` begun on a clean clone of `753399e` with an empty
-build folder and moved to `d28b671` in the top's post-route stage, signed
-off the partition in both bins with the figures below and ran the top's
-post-route stage through three passes to setup +9.0 ps at SS and hold
-+2.9 ps at FF, but the stage then failed on the router's error lines in
-its log and removed its database; the top's final database, sign-off,
-second bin, own scripts and flat timing have not run on main's flow
-(`runs/signoff_5.rst`). The last finished layout gives:
+of its log (`44ddb2e`). Run signoff_6 (`runs/signoff_6.rst`), a
+development run from an empty build folder with the make targets of `make
+signoff` at its default thread counts, begun at `8f2b1e9` and moved to
+`21120d1` (no RTL, constraint or flow file changes between them), is the
+first layout of that flow to reach the top's final database and views: the
+top's post-route stage passed after three passes (setup +9.0 ps at SS, hold
++2.9 ps at FF at 980.4 ps), the partition gives `SIGNOFF PASS` in both
+bins with `--record` and with `--release`, and the own targets script's
+clock arrival across the levels passes on its final databases. The top's
+sign-off, its second bin, the other own scripts and flat timing have not
+finished on it (see the open list). The last finished layout of all four
+configurations is still that of runs mend_1 to mend_3, which gives:
 
 | Configuration | Result of runs mend_1 to mend_3 (flow at `b0f49df`) |
 |---|---|
@@ -180,15 +181,17 @@ at both levels, as above.
 Not closed: main's layout. Runs mend_2 and mend_3 gave `SIGNOFF PASS` with
 `--record` for all four configurations and `FLAT PASS` in both bins with
 the flow at `b0f49df`, but the own targets script fails there (open list).
-The flow on main, with the top's new tree and trunk, has made no finished
-layout yet (runs mend_4 and signoff_5).
+The flow on main, with the top's new tree and trunk, has taken both levels
+to their final databases and views in run signoff_6, but not the top's
+second bin (open list).
 
 Every ECO round of release 1.0 runs on run mend_3's base too, in the form
 that run mend_3 gave it (`eco/gyre_ltx/round1.tcl` to `round5.tcl`,
 `eco/gyre_link/round1.tcl`), and the partition has a second round.
 On the base that `make signoff` builds from commit `8f2b1e9` at its
 default thread counts, these rounds leave the top's second bin 9.1 ps short
-of setup at SS (open list). Release 1.0's forms of the rounds run at
+of setup at SS, and on that base, rebuilt in run signoff_6, round 1 leaves
+-29.7 ps (open list). Release 1.0's forms of the rounds run at
 commit `8e721f5`.
 
 How run signoff_2 was made, so that it can be judged: `make signoff` began
@@ -241,13 +244,14 @@ Open, as listed in `signoff/pending` and in `runs/`:
   lies below both of the partition's register groups (run mend_3,
   section 8). The flow on main routes that trunk on M6 and M7 and aims
   the pins at the middle of the two groups (Gyre-LTX Specification,
-  section 4.4). Run by hand on the last pass database of run signoff_5's
-  top post-route stage, which the flow did not hand on, the targets
-  script passes `clocks_hierarchy_SS` and `_FF` at 980.4 ps: the
-  partitions' flops come 2 to 7 ps before the top's flops and their SRAMs
-  21 to 26 ps after at SS (Run signoff_5, section 4). No own script,
-  sign-off or flat timing has run on a finished layout of that flow.
-  Every other own check passes in both bins of the last finished layout
+  section 4.4). On the final databases of both levels of run signoff_6,
+  the first bin of main's flow, the targets script passes
+  `clocks_hierarchy_SS` and `_FF` at 980.4 ps: the partitions' flops come
+  2 to 7 ps before the top's flops and their SRAMs 21 to 26 ps after at SS
+  (Run signoff_6, section 5). The second bin of that flow has not been
+  made, so the items stay open there, and the rest of the own scripts and
+  flat timing have not run on that layout. Every other own check passes
+  in both bins of the last finished layout
   (scan flush of all 24 chains, four-state simulation, SLVT share, SRAMs,
   credit return, IR drop, spares, spares alike in base and second bin). On
   it, the late partitions cost margin at the ports in flat timing, whose
@@ -260,9 +264,15 @@ Open, as listed in `signoff/pending` and in `runs/`:
   `front_vl_select[7]` to the enable of a clock gate (3 of 19,815
   endpoints), with 1.0955% of the instances touched, against the figures
   that `runs/signoff.csv` holds from run mend_3 (+9.9 ps, 1.2648%). The
-  rounds' margins were set on run mend_2's base. No second bin of the new
-  base has been made in the runs of `runs/` yet, and the three items
-  stand in `signoff/pending`.
+  rounds' margins were set on run mend_2's base. Run signoff_6 rebuilt
+  that base: at 941.2 ps its judges read -30.2 ps at SS, and round 1's
+  flavour swaps leave -29.7 ps (on run mend_2's base, -8.1 ps). The worst
+  paths, to port 0's queue clock gates, `refused_q` and the allocator's
+  `credit_q`, all pass one net, `net12977` from `place12978`, whose far
+  load reads a slew of 305 ps at SS and a stage delay of 155 ps, where
+  the cells are SLVT already (Run signoff_6, section 4). No round that
+  mends that net has been written, rounds 2 to 5 have not run on this
+  base, and the three items stand in `signoff/pending`.
 - The sign-off mutants check cannot judge the top (`tool:` rows
   `gyre_ltx:mutants` and `gyre_ltx_eco:mutants`). With no mutant on, it
   fails run `ordered` on the RTL as Yosys reads it, where the write-back
@@ -280,16 +290,18 @@ Open, as listed in `signoff/pending` and in `runs/`:
   +test=regs +seed=10 does not catch it (BENCH PASS)", "MUTANT RUNS FAIL:
   1 of 1".
 - Main is not signed off: no `make signoff` from a clean checkout with an
-  empty build folder has finished on main's RTL, and no `--release` run
-  has run on it. Run signoff_5 began as such a run, but its clone was
-  moved to a later commit in the top's post-route stage, so it is a
-  development run.
-- No run recorded in `runs/` has finished the top's post-route stage
-  at `44ddb2e`. In run signoff_5
-  one pin, the SE pin of `f2_window_low[7]` in port 2's flowset, had no
-  access point in the router in two passes, each after its net had been
-  routed again; the stage now reroutes that net in every later pass, but
-  why the pin loses its access point was not found.
+  empty build folder has finished on main's RTL. Runs signoff_5 and
+  signoff_6 began from empty build folders, but their clones were moved to
+  later commits and their steps were run by hand, so they are development
+  runs. Of the `--release` runs on main's RTL, only the partition's have
+  run (run signoff_6: `SIGNOFF PASS` in both bins); the top's cannot pass
+  while the two tool rows of its mutants check stand.
+- In every pass of the top's post-route stage (runs signoff_5 and
+  signoff_6) the SE pin of `f2_window_low[7]` in port 2's flowset has no
+  access point in the router after its net has been routed again. The
+  stage routes that net again in a new session, and in run signoff_6 it
+  ended without a routing violation, but why the pin loses its access
+  point was not found.
 - An ordered head whose flow still holds flits on a stopped link waits for
   the link's restart, as order requires, so a partner that never returns
   stops that head's port (Specification, section 2.1.4). The flowset
