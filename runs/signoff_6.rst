@@ -128,12 +128,25 @@ the slew limit (320 ps) whose driver has no stronger size; this net reads
 their centre, with a slew bound below the limit, is what this reading
 points to; it has not been written or run. Read in an OpenROAD session of this run's round 1
 database with its extraction (``report_checks -through place12977/A``,
-``report_net net12977`` and the load pins' slews).
+``report_net net12977`` and the load pins' slews). In the same session
+at 941.2 ps under sign-off's functional constraints, 49 endpoints miss
+setup at SS (WNS -29.7 ps); of the wire delays over 15 ps on their worst
+paths, 47 of the 49 paths hold the one from ``place12978/Y`` to
+``place12977/A`` (99.9 ps of wire, slew 300 ps there), and the other
+two one of 19.7 ps from ``_46602_/Y`` (OR3x4, 20 loads, worst -7.7 ps).
 
 At 21:25 the rounds were stopped (their make's process group, by its id)
 as round 2 began, so that no round's detailed route ran beside the top's
 sign-off. Rounds 2 to 5, the second bin's database, its sign-off, own
 scripts and flat timing have not run on this base.
+
+The top's sign-off (``signoff run signoff/gyre_ltx.toml -j 7 --record``)
+had not ended when this record was written: by then lock, size, design,
+structure, crossings, equiv, coverage, bench (15 of 15), placement,
+gatesim, lvs, rtl, grid, parasitics, electrical, slack (42 of 42) and
+corners had passed, mutants was open on its ``tool:`` row, and DRC was
+still running. Its verdict and figures are not recorded, and
+``runs/signoff.csv`` keeps run mend_2's rows for the top's first bin.
 
 5 Clock arrival
 ===============

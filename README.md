@@ -43,8 +43,10 @@ top's post-route stage passed after three passes (setup +9.0 ps at SS, hold
 +2.9 ps at FF at 980.4 ps), the partition gives `SIGNOFF PASS` in both
 bins with `--record` and with `--release`, and the own targets script's
 clock arrival across the levels passes on its final databases. The top's
-sign-off, its second bin, the other own scripts and flat timing have not
-finished on it (see the open list). The last finished layout of all four
+sign-off had passed every check but DRC, which was still running, and the
+mutants check (open on its tool row) when the run was written down; its
+second bin, the other own scripts and flat timing have not finished on it
+(see the open list). The last finished layout of all four
 configurations is still that of runs mend_1 to mend_3, which gives:
 
 | Configuration | Result of runs mend_1 to mend_3 (flow at `b0f49df`) |
@@ -270,7 +272,8 @@ Open, as listed in `signoff/pending` and in `runs/`:
   paths, to port 0's queue clock gates, `refused_q` and the allocator's
   `credit_q`, all pass one net, `net12977` from `place12978`, whose far
   load reads a slew of 305 ps at SS and a stage delay of 155 ps, where
-  the cells are SLVT already (Run signoff_6, section 4). No round that
+  the cells are SLVT already: 47 of the 49 missing endpoints pass its
+  99.9 ps of wire to `place12977` (Run signoff_6, section 4). No round that
   mends that net has been written, rounds 2 to 5 have not run on this
   base, and the three items stand in `signoff/pending`.
 - The sign-off mutants check cannot judge the top (`tool:` rows
