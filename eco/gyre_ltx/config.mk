@@ -17,6 +17,9 @@ ECO_CORNERS = SS FF
 # fast corner is judged after them
 ECO_ROUND_CORNERS_round1 = SS
 
+# Critical loads of long nets apart from the others, at the slow corner
+ECO_ROUND_CORNERS_round1b = SS
+
 # Sizes at the slow corner, flavour swaps with a margin there, then hold
 # at the fast corner alone
 ECO_ROUND_CORNERS_round2 = SS
@@ -30,6 +33,7 @@ ECO_ROUND_CORNERS_round5 = SS
 # controls held at 0; the hold round times the flow's, with them free, so
 # that shift paths get hold too
 ECO_ROUND_MODE_round1 = func
+ECO_ROUND_MODE_round1b = func
 ECO_ROUND_MODE_round2 = func
 ECO_ROUND_MODE_round3 = func
 ECO_ROUND_MODE_round5 = func
