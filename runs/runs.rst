@@ -103,6 +103,10 @@ signoff_6 (routed)            gyre_ltx    route      -49.3       n/a         -11
 signoff_6 (post-route)        gyre_ltx    route      +9.0        n/a         +2.9    0         0       96,097 die
 s6 ECO r0 (941.2)             gyre_ltx    judged     -30.2       -4,895.5    +2.9    0         0       96,097 die
 s6 ECO r1 (941.2)             gyre_ltx    judged     -29.7       -458.1      +2.9    0         0       96,097 die
+signoff_7                     gyre_link   sign-off   +28.7       0           +12.1   0         0       11,268 die
+signoff_7 (941.2 ps)          gyre_link   sign-off   +7.5        0           +12.3   0         0       11,268 die
+signoff_7                     gyre_ltx    groute     -99.6       -825.3      -60.5   0         n/r     96,097 die
+s7 r1b trial in (941.2)       gyre_ltx    judged     -88.5       -26,709.0   -11.6   0         0       96,097 die
 ============================  ==========  =========  ==========  ==========  ======  ========  ======  ============
 
 ``n/r`` means not reached. Routed runs give setup at the slow corner and
@@ -203,3 +207,9 @@ partition's sign-off in both bins, the top's global route and the
 post-route stage's judges of the routed database and after its third and
 last pass, and s6 ECO r0 and r1 the judges of the top's second bin at
 941.2 ps before and after round 1.
+The signoff_7 rows come from a development run from an empty build folder
+at ``f334eea`` with the make targets of make signoff, stopped after the
+top's detailed route (runs/signoff_7.rst): the partition's sign-off in
+both bins and the top's global route, each with run signoff_6's figures,
+and s7 r1b trial in the judges of a scratch copy of the top's routed
+database at 941.2 ps, on which round 1b's steps were tried by hand.

@@ -46,7 +46,12 @@ clock arrival across the levels passes on its final databases. The top's
 sign-off had passed every check but DRC, which was still running, and the
 mutants check (open on its tool row) when the run was written down; its
 second bin, the other own scripts and flat timing have not finished on it
-(see the open list). The last finished layout of all four
+(see the open list). That run's build folder was gone at the start of the
+next session: run signoff_7 (`runs/signoff_7.rst`) rebuilt it from an
+empty build folder at `f334eea` (the same flow) in the same way, as far as
+the top's detailed route, and every stage printed run signoff_6's
+figures; the partition gave `SIGNOFF PASS` in both bins with `--record`
+again, with the same figures. The last finished layout of all four
 configurations is still that of runs mend_1 to mend_3, which gives:
 
 | Configuration | Result of runs mend_1 to mend_3 (flow at `b0f49df`) |
@@ -185,7 +190,8 @@ Not closed: main's layout. Runs mend_2 and mend_3 gave `SIGNOFF PASS` with
 the flow at `b0f49df`, but the own targets script fails there (open list).
 The flow on main, with the top's new tree and trunk, has taken both levels
 to their final databases and views in run signoff_6, but not the top's
-second bin (open list).
+second bin (open list); run signoff_7 took them again as far as the top's
+detailed route.
 
 Every ECO round of release 1.0 runs on run mend_3's base too, in the form
 that run mend_3 gave it (`eco/gyre_ltx/round1.tcl` to `round5.tcl`,
@@ -193,8 +199,17 @@ that run mend_3 gave it (`eco/gyre_ltx/round1.tcl` to `round5.tcl`,
 On the base that `make signoff` builds from commit `8f2b1e9` at its
 default thread counts, these rounds leave the top's second bin 9.1 ps short
 of setup at SS, and on that base, rebuilt in run signoff_6, round 1 leaves
--29.7 ps (open list). Release 1.0's forms of the rounds run at
-commit `8e721f5`.
+-29.7 ps (open list). The top's chain now has a round 1b
+(`eco/gyre_ltx/round1b.tcl`) between rounds 1 and 2, written for that
+miss: on each net of a path under 10 ps at SS whose wire takes 25 ps or
+more to the path's pin, the loads with 40 ps of slack or more move behind
+a new buffer beside the driver, and a two-pin net of 40 um or more goes to
+M6 and M7. It has run only as a trial on the top's routed database before
+the post-route stage (run signoff_7, section 4), not in the chain on a
+final database, and rounds 2 to 5 keep the margins set on run mend_2's
+base. The chain without round 1b, as it ran on runs mend_3 and
+signoff_6, runs at commit `f334eea`; release 1.0's forms of the rounds run
+at commit `8e721f5`.
 
 How run signoff_2 was made, so that it can be judged: `make signoff` began
 on an empty build folder at commit `5614128` and was moved forward to
@@ -273,9 +288,11 @@ Open, as listed in `signoff/pending` and in `runs/`:
   `credit_q`, all pass one net, `net12977` from `place12978`, whose far
   load reads a slew of 305 ps at SS and a stage delay of 155 ps, where
   the cells are SLVT already: 47 of the 49 missing endpoints pass its
-  99.9 ps of wire to `place12977` (Run signoff_6, section 4). No round that
-  mends that net has been written, rounds 2 to 5 have not run on this
-  base, and the three items stand in `signoff/pending`.
+  99.9 ps of wire to `place12977` (Run signoff_6, section 4). Round 1b
+  is written for that net and the others of its kind; it has run only as
+  a trial on the routed database before the post-route stage (run
+  signoff_7, section 4), rounds 1b to 5 have not run on the base, and the
+  three items stand in `signoff/pending`.
 - The sign-off mutants check cannot judge the top (`tool:` rows
   `gyre_ltx:mutants` and `gyre_ltx_eco:mutants`). With no mutant on, it
   fails run `ordered` on the RTL as Yosys reads it, where the write-back
@@ -296,7 +313,11 @@ Open, as listed in `signoff/pending` and in `runs/`:
   empty build folder has finished on main's RTL. Runs signoff_5 and
   signoff_6 began from empty build folders, but their clones were moved to
   later commits and their steps were run by hand, so they are development
-  runs. Of the `--release` runs on main's RTL, only the partition's have
+  runs; run signoff_7 began from an empty build folder and stopped after
+  the top's detailed route. On this machine the top's flow alone took
+  about eight hours at 8 threads in run signoff_6 (post-route stage
+  16,176 s), so `make signoff` can finish only in a build folder that is
+  kept from one working session to the next. Of the `--release` runs on main's RTL, only the partition's have
   run (run signoff_6: `SIGNOFF PASS` in both bins); the top's cannot pass
   while the two tool rows of its mutants check stand.
 - In every pass of the top's post-route stage (runs signoff_5 and
