@@ -60,6 +60,12 @@ is run signoff_6's::
 so the routed database is run signoff_6's, as a detailed route at the
 same thread count repeats.
 
+.. image:: pictures/signoff_7_top_route.png
+   :alt: Top level of run signoff_7, routed database before the post-route stage
+
+The picture is the top's routed database
+(``make top-image IMAGE_SOURCE=6_2_route.odb``).
+
 4 Round 1b, tried on the routed database
 ========================================
 
@@ -114,6 +120,15 @@ left as they were: ``net10499``, whose two loads both lack the slack,
 and nine two-pin nets that the promotion's bounds leave out (a load or
 driver that is not a standard cell, under 40 um, or half of it on M6 and
 M7 already).
+
+The route step's first attempt stopped, as every post-route pass of runs
+signoff_5 and signoff_6 did, on the SE pin of ``f2_window_low[7]`` in
+port 2's flowset (DRT-1231, no access point); with that pin in
+``route_pins.txt``, as ``eco/scripts/round.sh`` does, the second attempt
+left 2,821 violations after its first iteration (37 minutes beside a CI
+run) and was in its second iteration when the session's runs were
+stopped. So the round's edits were not routed or judged on the top, and
+what they give to setup there is not known.
 
 5 What did not run
 ==================
