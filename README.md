@@ -204,9 +204,10 @@ of setup at SS, and on that base, rebuilt in run signoff_6, round 1 leaves
 miss: on each net of a path under 10 ps at SS whose wire takes 25 ps or
 more to the path's pin, the loads with 40 ps of slack or more move behind
 a new buffer beside the driver, and a two-pin net of 40 um or more goes to
-M6 and M7. It has run only as a trial on the top's routed database before
-the post-route stage (run signoff_7, section 4), not in the chain on a
-final database, and rounds 2 to 5 keep the margins set on run mend_2's
+M6 and M7. Its edit step has run only as a trial on the top's routed
+database before the post-route stage, whose route was stopped unfinished
+(run signoff_7, section 4), so its gain is not known; it has not run in
+the chain on a final database, and rounds 2 to 5 keep the margins set on run mend_2's
 base. The chain without round 1b, as it ran on runs mend_3 and
 signoff_6, runs at commit `f334eea`; release 1.0's forms of the rounds run
 at commit `8e721f5`.
@@ -289,9 +290,9 @@ Open, as listed in `signoff/pending` and in `runs/`:
   load reads a slew of 305 ps at SS and a stage delay of 155 ps, where
   the cells are SLVT already: 47 of the 49 missing endpoints pass its
   99.9 ps of wire to `place12977` (Run signoff_6, section 4). Round 1b
-  is written for that net and the others of its kind; it has run only as
-  a trial on the routed database before the post-route stage (run
-  signoff_7, section 4), rounds 1b to 5 have not run on the base, and the
+  is written for that net and the others of its kind; only its edit step
+  has run, as a trial on the routed database before the post-route stage
+  (run signoff_7, section 4), rounds 1b to 5 have not run on the base, and the
   three items stand in `signoff/pending`.
 - The sign-off mutants check cannot judge the top (`tool:` rows
   `gyre_ltx:mutants` and `gyre_ltx_eco:mutants`). With no mutant on, it
