@@ -126,8 +126,8 @@ signoff_5 and signoff_6 did, on the SE pin of ``f2_window_low[7]`` in
 port 2's flowset (DRT-1231, no access point); with that pin in
 ``route_pins.txt``, as ``eco/scripts/round.sh`` does, the second attempt
 left 2,821 violations after its first iteration (37 minutes beside a CI
-run) and was in its second iteration when the session's runs were
-stopped. So the round's edits were not routed or judged on the top, and
+run) and was stopped by hand in its second iteration, to leave the
+cores to a CI run before the session's end. So the round's edits were not routed or judged on the top, and
 what they give to setup there is not known.
 
 5 What did not run
